@@ -158,7 +158,7 @@ $(RESULTS)/6_final.gds: $(FINAL)
 clock-report: $(FINAL)
 	status=0; \
 	for mode in $(MODES); do \
-		MODE=$$mode DATABASE=$(FINAL) SPEF=$(RESULTS)/6_final.spef REPORT=$(FLOW_DIR)/reports/clock_$$mode.rpt \
+		MODE=$$mode DATABASE=$(FINAL) SPEF=$(RESULTS)/6_final_slow.spef REPORT=$(FLOW_DIR)/reports/clock_$$mode.rpt \
 			$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -195,16 +195,20 @@ check-routed-bad: $(FINAL)
 own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad
 
 # sign-off
-# The whole run of the command, then the project's own checks and their bad cases. Every part
-# runs, and the target fails afterwards if any part failed. The command writes to a folder of
-# its own, so that the short runs of continuous integration can go on beside it.
+# The whole run of the command, then the project's own checks and netlist simulations with
+# their bad cases, all on the final layout. Every part runs, and the target fails afterwards
+# if any part failed. The command writes to a folder of its own, so that the short runs of
+# continuous integration can go on beside it.
 SIGNOFF_OUT := build/signoff/khamsin_vtx.$(notdir $(FLOW_DIR))
+SIGNOFF_ARGS ?=
 signoff: route gds
 	status=0; \
-	signoff run signoff/khamsin_vtx.toml -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) 2>&1 \
+	signoff run signoff/khamsin_vtx.toml -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
 		| tee $(FLOW_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-bad || status=1; \
+	mkdir -p $(VERIF_DIR); \
+	$(MAKE) --no-print-directory -k netlist-sims netlist-sims-bad VERIF_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # picture of the routed layout

@@ -114,23 +114,34 @@ for {set chain 0} {$chain < 6} {incr chain} {
 lappend chains [dict get $members packet]
 lappend chains [dict get $members register]
 
-# A synchronizer's first stage may only feed its second, so no chain ends on one. Such a
-# flop at the end is moved behind the last flop that is not one.
-proc first_stage {flop} {
-  return [regexp {_sync/stage1_q} [plain_name $flop]]
+# chain ends
+# The last flop of a chain drives scan_out, so it must have a reset, or scan_out is unknown
+# after reset in every mode. A synchronizer's first stage may only feed its second, so no
+# chain ends on one either. Where the last flop breaks a rule, the last flop that keeps both is
+# moved behind it.
+proc fit_to_end {flop} {
+  if {[regexp {_sync/stage1_q} [plain_name $flop]]} {
+    return 0
+  }
+  set reset [[$flop findITerm RESET_B] getNet]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $reset]
+  return [expr {$driver ne "" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
 set moved 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set flops [lindex $chains $chain]
-  if {[first_stage [lindex $flops end]]} {
-    set index [expr {[llength $flops] - 1}]
-    while {$index >= 0 && [first_stage [lindex $flops $index]]} {
-      incr index -1
-    }
-    if {$index < 0} {
-      error "chain $chain holds only synchronizer first stages"
-    }
+  set index [expr {[llength $flops] - 1}]
+  while {$index >= 0 && ![fit_to_end [lindex $flops $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "chain $chain holds no flop with a reset that is not a synchronizer first stage"
+  }
+  if {$index < [llength $flops] - 1} {
     set flop [lindex $flops $index]
     set flops [linsert [lreplace $flops $index $index] end $flop]
     lset chains $chain $flops
@@ -202,7 +213,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts "chain $chain: $domain, [llength $flops] flops"
 }
 close $report
-puts "chains: $moved chain ends moved off a synchronizer first stage"
+puts "chains: $moved chain ends moved to a flop with a reset"
 
 # scan enable
 # scan_en reaches every scan enable pin through a tree of buffers, eight loads each, built

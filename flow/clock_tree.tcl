@@ -8,7 +8,6 @@ read_flow_constraints
 # Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter to a third of that
 # of Metal2 and Metal3, and are estimated on them.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $signal_layer_max]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -223,11 +222,6 @@ foreach inst [$block getInsts] {
 # string because some carry escaped brackets. Leaves take six sinks, two below the Liberty
 # fanout limit, which leaves room for the two clock pins of an SRAM. The tree is built without
 # non-default rules because timing repair on such trees has stopped with ODB-0445.
-set register_root [[$register_mux findITerm X] getNet]
-set tree_nets [list {*}$core_taps $packet_west $packet_east $register_root]
-foreach gate $gated {
-  lappend tree_nets [[$gate findITerm GCLK] getNet]
-}
 set fanout_limit 8
 set cluster_size 6
 set cluster_diameter 100
@@ -235,8 +229,12 @@ set tree_step 300
 set core_skew_goal 0.35
 set packet_skew_goal 0.25
 set delay_step 0.16
+set tree_roots [list {*}$core_taps $packet_west $packet_east [[$register_mux findITerm X] getNet]]
+foreach gate $gated {
+  lappend tree_roots [[$gate findITerm GCLK] getNet]
+}
 set names {}
-foreach net $tree_nets {
+foreach net $tree_roots {
   lappend names [$net getName]
 }
 clock_tree_synthesis -clk_nets [join $names] \
@@ -248,7 +246,6 @@ clock_tree_synthesis -clk_nets [join $names] \
   -distance_between_buffers $tree_step \
   -apply_ndr none \
   -no_insertion_delay
-
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -325,6 +322,36 @@ proc capture_flops {macro} {
     }
   }
   return [lsort -unique $flops]
+}
+
+# root fanout
+# On the small trees of the gates, the packet stages and the register port the builder hangs
+# all leaves on one root buffer, 16 of them. Such a buffer gets twins beside it on the same
+# input, each taking eight of the loads from west to east.
+foreach net $tree_roots {
+  foreach parent [lindex [tree_nets $net] 0] {
+    set loads [loads_of $parent]
+    if {[llength $loads] <= $fanout_limit} {
+      continue
+    }
+    set driver [[driver_of $parent] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "[$parent getName] drives [llength $loads] loads from [$driver getName]"
+    }
+    set sorted {}
+    foreach load $loads {
+      lappend sorted [list [lindex [location_of [$load getInst]] 0] $load]
+    }
+    set sorted [lsort -real -index 0 $sorted]
+    lassign [location_of $driver] x y
+    set input [[$driver findITerm A] getNet]
+    for {set first $fanout_limit} {$first < [llength $sorted]} {incr first $fanout_limit} {
+      set twin [add_buffer "[$driver getName]_twin_$first" [[$driver getMaster] getName] $x $y $input]
+      foreach entry [lrange $sorted $first [expr {$first + $fanout_limit - 1}]] {
+        move_loads [list [lindex $entry 1]] $twin
+      }
+    }
+  }
 }
 
 # clock gates
@@ -458,11 +485,7 @@ trim_leaves [[$packet_mux findITerm X] getNet] pkt_clk $packet_skew_goal $delay_
 
 # scan clock
 # In shift each tree carries scan_clk from its mux. The pkt branch runs from the pin along the
-# south band and up the free strip at the west core edge to the pkt controller. Each branch is
-# then delayed ahead of its mux until the mean arrival over its tree lies within the tolerance
-# of the latest tree's, so that in shift the port registers sit near one mean arrival and the
-# paths between domains see no skew between trees.
-set scan_tolerance 0.1
+# south band and up the free strip at the west core edge to the pkt controller.
 set scan_net [[[$block findInst scan_clk_port] findITerm X] getNet]
 set strip_x [expr {[$core xMin] / double($dbu) + 20}]
 lassign [location_of [$block findInst scan_clk_port]] x y
@@ -473,42 +496,15 @@ $packet_input connect [build_trunk scan_west $scan_net \
   [list $x $y $strip_x $y $strip_x $packet_y $packet_x $packet_y] sg13g2_buf_8 $trunk_step]
 estimate_parasitics -placement
 
-proc tree_mean {mux clock} {
-  set times {}
-  foreach sink [all_sinks [[$mux findITerm X] getNet]] {
-    lappend times [arrival $sink $clock]
-  }
-  return [mean $times]
-}
-
-set scan_means {}
-foreach mux [list $core_mux $packet_mux $register_mux] {
-  dict set scan_means $mux [tree_mean $mux scan_clk]
-}
-set latest [tcl::mathfunc::max {*}[dict values $scan_means]]
-dict for {mux time} $scan_means {
-  set input [$mux findITerm A1]
-  set index 0
-  while {$time < $latest - $scan_tolerance} {
-    set master [expr {$latest - $time > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    lassign [location_of $mux] x y
-    set parent [$input getNet]
-    $input disconnect
-    $input connect [add_buffer "[string map {/ _} [string map {\\ {}} [$mux getName]]]_scan_delay_$index" $master $x $y $parent]
-    estimate_parasitics -placement
-    set time [tree_mean $mux scan_clk]
-    incr index
-  }
-  puts [format "%s: scan_clk mean %.3f ns after %d delay cells, latest tree %.3f ns" [$mux getName] $time $index $latest]
-}
-
 # legalize
 detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock pins on the capture leaves
 # Both clock pins of a macro join the capture leaf that is earliest once its distance from the
-# clock pins is counted, so the macro never clocks after its capture flops.
+# clock pins is counted, so the macro never clocks after its capture flops. The leaf's driver
+# moves to just outside the keep-out in front of the clock pins, so that they come first on
+# their own leaf net.
 set sram_distance_weight 0.2e-3
 foreach macro $srams {
   set flops [capture_flops $macro]
@@ -537,41 +533,145 @@ foreach macro $srams {
   foreach pin {A_CLK B_CLK} {
     [$macro findITerm $pin] connect $chosen
   }
+  set driver [[driver_of $chosen] getInst]
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set offset [expr {2 * $macro_halo}]
+  set y [expr {$pin_y > $middle ? $pin_y + $offset : $pin_y - $offset}]
+  $driver setLocation [microns $pin_x] [microns $y]
   puts [format "%s: clock pins on %s, %d capture flops" [$macro getName] [$chosen getName] [llength $flops]]
 }
 estimate_parasitics -placement
 
-# A capture leaf that still arrives ahead of its macro's clock pins gets one more buffer ahead
-# of its driver in each round, as far as the latest arrival of the tree allows.
-set sram_tolerance 0.01
+# Every capture flop on another leaf must clock at least the margin after its macro's clock
+# pins, which covers the gap between these estimates and extraction, and one on the macro's own
+# leaf no earlier than the pins. A capture leaf that still arrives earlier gets one more buffer
+# ahead of its driver in each round, as far as the latest arrival of the tree allows. An early
+# flop on the macro's own leaf, or on a leaf that may not be delayed, moves to the nearest leaf
+# with room that arrives late enough.
+set sram_margin 0.02
+set leaf_reach 80.0
+set leaves {}
+foreach sink [all_sinks $core_root] {
+  if {[is_flop_clock $sink]} {
+    dict set leaves [$sink getNet] 1
+  }
+}
+set leaves [dict keys $leaves]
 for {set round 0} {$round < 3} {incr round} {
-  set added 0
-  foreach macro $srams {
-    set clock_pin [$macro findITerm A_CLK]
-    set pin_time [arrival $clock_pin core_clk]
-    set leaf_times {}
-    foreach flop [capture_flops $macro] {
-      set net [[$flop findITerm CLK] getNet]
-      if {$net ne [$clock_pin getNet]} {
-        dict lappend leaf_times $net [arrival [$flop findITerm CLK] core_clk]
+  set leaf_times {}
+  foreach net $leaves {
+    set times {}
+    foreach load [loads_of $net] {
+      if {[is_flop_clock $load]} {
+        lappend times [arrival $load core_clk]
       }
     }
-    dict for {net times} $leaf_times {
-      set last 0.0
-      foreach load [loads_of $net] {
-        set last [expr {max($last, [arrival $load core_clk])}]
+    dict set leaf_times $net [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set delayed 0
+  set moved 0
+  set done {}
+  foreach macro $srams {
+    set clock_pin [$macro findITerm A_CLK]
+    set own_leaf [$clock_pin getNet]
+    set pin_time [arrival $clock_pin core_clk]
+    foreach flop [capture_flops $macro] {
+      set clock [$flop findITerm CLK]
+      set net [$clock getNet]
+      set needed [expr {$net eq $own_leaf ? $pin_time : $pin_time + $sram_margin}]
+      if {[arrival $clock core_clk] >= $needed} {
+        continue
       }
-      if {[tcl::mathfunc::min {*}$times] < $pin_time - $sram_tolerance && $last + $delay_step <= $core_ceiling} {
-        delay_leaf $net "[$net getName]_align_$round"
-        incr added
+      lassign [dict get $leaf_times $net] first last
+      if {$net ne $own_leaf && $last + $delay_step <= $core_ceiling} {
+        if {![dict exists $done $net]} {
+          delay_leaf $net "[$net getName]_align_$round"
+          dict set done $net 1
+          incr delayed
+        }
+        continue
+      }
+      lassign [location_of $flop] x y
+      set target ""
+      foreach other $leaves {
+        lassign [dict get $leaf_times $other] other_first other_last
+        if {$other eq $net || [llength [loads_of $other]] >= $fanout_limit
+            || $other_first < $pin_time + $sram_margin || $other_last > $core_ceiling} {
+          continue
+        }
+        set reach [distance [[driver_of $other] getInst] $x $y]
+        if {$reach <= $leaf_reach && ($target eq "" || $reach < $target_reach)} {
+          set target $other
+          set target_reach $reach
+        }
+      }
+      if {$target ne ""} {
+        move_loads [list $clock] $target
+        incr moved
       }
     }
   }
-  puts "capture leaves delayed to their macros, round $round: $added"
-  if {!$added} {
+  puts "capture flops after their macros, round $round: $delayed leaves delayed, $moved flops moved"
+  if {!$delayed && !$moved} {
     break
   }
   estimate_parasitics -placement
+}
+
+# scan clock balance
+# In shift the port budgets count from the mean scan_clk arrival over all registers, and the
+# paths between domains run on scan_clk at both ends, so the three trees must reach their
+# registers together. Each branch is delayed ahead of its mux until its mean arrival lies within
+# the tolerance of the latest tree's. The delay is made of buffers like those of the trees,
+# since delay cells speed up less at the fast corner and once left the reg tree 0.3 ns ahead of
+# the core tree there. Each round adds the buffers that the gap calls for and legalizes them
+# before measuring again, because a chain of small buffers takes a good part of its delay from
+# the wires that legalization gives it.
+proc tree_times {mux clock} {
+  set times {}
+  foreach sink [all_sinks [[$mux findITerm X] getNet]] {
+    if {[is_flop_clock $sink] || [[[$sink getInst] getMaster] isBlock]} {
+      lappend times [arrival $sink $clock]
+    }
+  }
+  return $times
+}
+
+set scan_tolerance 0.05
+set buffer_delay 0.12
+for {set round 0} {$round < 6} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set all_times {}
+  set scan_means {}
+  foreach mux [list $core_mux $packet_mux $register_mux] {
+    set times [tree_times $mux scan_clk]
+    lappend all_times {*}$times
+    dict set scan_means $mux [mean $times]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $scan_means]]
+  set added 0
+  dict for {mux time} $scan_means {
+    puts [format "scan balance round %d: %s at %.3f ns, latest tree %.3f ns, mean of all %.3f ns" $round \
+      [$mux getName] $time $target [mean $all_times]]
+    set count [expr {int(($target - $time) / $buffer_delay)}]
+    if {$target - $time <= $scan_tolerance || $count < 1} {
+      continue
+    }
+    set input [$mux findITerm A1]
+    lassign [location_of $mux] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set parent [$input getNet]
+      $input disconnect
+      set name "[string map {/ _} [string map {\\ {}} [$mux getName]]]_scan_delay_${round}_$index"
+      $input connect [add_buffer $name sg13g2_buf_2 $x $y $parent]
+    }
+    incr added $count
+  }
+  if {!$added} {
+    break
+  }
 }
 
 detailed_placement

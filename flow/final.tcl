@@ -14,9 +14,15 @@ write_def $results/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/6_final.v
 
 # parasitics
+# The nominal extraction goes to the hand-off. Sign-off times the slow corner with 12% more
+# capacitance and the fast one with 12% less, and the flow's own reports read the same.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $results/6_final_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $results/6_final_fast.spef
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $results/6_final.lef

@@ -10,7 +10,6 @@ set reports $::env(FLOW_DIR)/reports
 # Metal2 and Metal3 are kept free for pin access and short nets, which more than halves the
 # detailed router's time on this kit at this size.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $signal_layer_max]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
@@ -34,7 +33,7 @@ show_slack "global route"
 # buffer that lands on a macro keep-out can move a long way.
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
   detailed_placement

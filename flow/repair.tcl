@@ -8,7 +8,6 @@ open_stage 4_1_cts
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $signal_layer_max]
 estimate_parasitics -placement
 
 proc show_slack {label} {
@@ -21,7 +20,7 @@ proc show_slack {label} {
 show_slack "after the tree"
 
 # electrical repair
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 show_slack "after electrical repair"
 
 # setup, then hold

@@ -25,10 +25,11 @@ foreach line [split $log "\n"] {
 }
 read_wire_rc
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $signal_layer_max]
 if {$stage eq "6_final"} {
-  read_spef $::env(FLOW_DIR)/results/6_final.spef
-  set parasitics "extracted parasitics"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/results/6_final_$corner.spef
+  }
+  set parasitics "extracted parasitics, 12% more capacitance at slow and 12% less at fast"
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
   set parasitics "parasitics from global routing"
@@ -178,9 +179,10 @@ proc shown {slack} {
 
 set setup [group_slacks -path_delay max -corner slow]
 set hold [group_slacks -path_delay min -corner fast]
+set hold_slow [group_slacks -path_delay min -corner slow]
 set summary [open $reports/${mode}_summary.rpt w]
-puts $summary "$mode mode, $stage, $parasitics; setup at slow, hold at fast (ns)"
-puts $summary [format "%-14s %10s %10s %10s %10s" group setup_wns setup_tns violations hold_wns]
+puts $summary "$mode mode, $stage, $parasitics; setup at slow, hold at fast and slow (ns)"
+puts $summary [format "%-14s %10s %10s %10s %10s %10s" group setup_wns setup_tns violations hold_fast hold_slow]
 foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
   set wns inf
   set tns 0.0
@@ -192,11 +194,15 @@ foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
       incr violations
     }
   }
-  set hold_wns inf
-  foreach slack [expr {[dict exists $hold $group] ? [dict get $hold $group] : {}}] {
-    set hold_wns [expr {min($hold_wns, $slack)}]
+  set hold_wns {}
+  foreach slacks [list $hold $hold_slow] {
+    set worst inf
+    foreach slack [expr {[dict exists $slacks $group] ? [dict get $slacks $group] : {}}] {
+      set worst [expr {min($worst, $slack)}]
+    }
+    lappend hold_wns [shown $worst]
   }
-  puts $summary [format "%-14s %10s %10.3f %10d %10s" $group [shown $wns] $tns $violations [shown $hold_wns]]
+  puts $summary [format "%-14s %10s %10.3f %10d %10s %10s" $group [shown $wns] $tns $violations {*}$hold_wns]
 }
 close $summary
 report_wns -digits 3

@@ -34,5 +34,9 @@ set signal_layer_max Metal5
 set clock_layer_min Metal4
 
 # timing repair
+# The slew margin keeps SRAM inputs under their typical-corner limit, which is 20% below the
+# slow one, and both margins cover the growth of long nets from estimate to extraction.
 set setup_margin 0.2
 set hold_margin 0.1
+set slew_margin 40
+set cap_margin 35

@@ -233,6 +233,10 @@ def check_chains(block, insts):
         check(domains == {domain}, f"chain {chain} holds flops of {sorted(str(d) for d in domains)}, not only {domain}")
         last = name_of(flops[-1])
         check(not re.search(r"_sync/stage1_q", last), f"chain {chain} ends on the synchronizer first stage {last}")
+        reset = flops[-1].findITerm("RESET_B").getNet()
+        driver = driver_of(reset) if reset is not None else None
+        check(driver is not None and not driver.getInst().getMaster().getName().startswith("sg13g2_tie"),
+              f"chain {chain} ends on {last}, which has no reset")
         notes.append(f"chain {chain}: {domain}, {len(flops)} flops, last {last}")
     missing = [name for name in scan_flops if name not in seen and not name.startswith(CONTROLLERS)]
     check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")

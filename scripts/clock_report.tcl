@@ -4,7 +4,7 @@ set failures {}
 # targets
 set insertion_limit {core_clk 3.0 pkt_clk 2.7}
 set skew_limit {core 0.7 packet 0.5}
-set sram_tolerance 0.03
+set sram_tolerance 0.005
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
