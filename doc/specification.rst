@@ -56,13 +56,19 @@ Markers align the table:
   re-aligns the count. This frame-marker slip raises the alignment alarm of
   all twelve STS-1s of the port. The count starts at 0 at reset, so the
   first frame marker after a core reset is normally a slip.
+* Each entry also holds a J1 flag, which a J1 marker sets and which any SPE
+  byte of the STS-1 clears that the entry places outside row 0, or at row 0,
+  column 0 without a marker. The flag therefore says that the J1 of the
+  current frame has been seen.
 * A marker on an SPE byte that the entry places at row 0 in group columns 0
-  to 3 (SPE columns 1 to 28, see below) is a V1 marker, whatever the group's
-  size, so a size setting that disagrees with the traffic never turns a V1
-  marker into a J1 marker. It sets *m* to 0, and it disagrees with the entry
-  if *m* was not 0.
+  to 3 (SPE columns 1 to 28, see below) is a V1 marker if the J1 flag is set,
+  whatever the group's size, so a size setting that disagrees with the
+  traffic never turns a V1 marker into a J1 marker. It sets *m* to 0, and it
+  disagrees with the entry if *m* was not 0.
 * Any other marker on an SPE byte is a J1 marker. It sets the entry to row
-  0, column 0, and it disagrees with the entry if the entry was elsewhere.
+  0, column 0, and it disagrees with the entry if the entry was elsewhere. A
+  J1 that moves 1 to 28 bytes later than the entry expects therefore arrives
+  with the J1 flag clear and is taken as a J1 marker.
 
 An STS-1 is aligned once a J1 marker and a V1 marker have each agreed with
 its entry. Until then its bytes are not interpreted (receivers) or not
@@ -81,8 +87,10 @@ rules.
      - Bytes are counted from reset and mapped as usual.
      - SPE bytes and markers are ignored.
    * - Frame-marker slip
-     - All twelve entries lose their placement and both agreements.
-     - All twelve STS-1s lose both agreements and so their alignment.
+     - All twelve entries lose their placement, both agreements and their
+       J1 flags.
+     - All twelve STS-1s lose both agreements and so their alignment, and
+       their J1 flags are cleared.
    * - Entry not placed by a J1 marker since reset or the last slip
      - A J1 marker places the entry and counts as a re-alignment. A V1
        marker with *m* = 0 does not count as agreeing.

@@ -55,6 +55,7 @@ module vtx_add_timing (
   logic [3:0] wait_q [StsCount];
   logic [11:0] j1_seen_q;
   logic [11:0] v1_seen_q;
+  logic [11:0] j1_frame_q;
 
   logic frame_marker;
   logic frame_slip;
@@ -107,9 +108,10 @@ module vtx_add_timing (
   assign aligned = j1_seen_q[sts] & v1_seen_q[sts];
 
   // marker classification
-  // the add side has no group sizes, so every row 0 column up to 28 counts as a V-byte column
+  // the add side has no group sizes, so every row 0 column up to 28 counts as a V-byte column,
+  // and only once this frame's j1 has been seen
   assign at_origin = (row == 4'd0) && (col == 7'd0);
-  assign v_column = (row == 4'd0) && (col != 7'd0) && (col <= LastVColumn);
+  assign v_column = (row == 4'd0) && (col != 7'd0) && (col <= LastVColumn) && j1_frame_q[sts];
   assign j1_marker = spe_byte & marker_q & ~v_column;
   assign v1_marker = spe_byte & marker_q & v_column;
   assign mismatch = (j1_marker & ~at_origin) | (v1_marker & (phase != 2'd0));
@@ -173,6 +175,7 @@ module vtx_add_timing (
       framed_q <= 1'b0;
       j1_seen_q <= '0;
       v1_seen_q <= '0;
+      j1_frame_q <= '0;
       for (int s = 0; s < StsCount; s++) begin
         row_q[s] <= 4'd0;
         col_q[s] <= 7'd0;
@@ -189,10 +192,16 @@ module vtx_add_timing (
       if (frame_slip) begin
         j1_seen_q <= '0;
         v1_seen_q <= '0;
+        j1_frame_q <= '0;
       end else if (spe_byte) begin
         j1_seen_q[sts] <= j1_next;
         v1_seen_q[sts] <= v1_next;
         wait_q[sts] <= next_wait;
+        if (j1_marker) begin
+          j1_frame_q[sts] <= 1'b1;
+        end else if (row != 4'd0 || at_origin) begin
+          j1_frame_q[sts] <= 1'b0;
+        end
       end
       if (update_q) begin
         row_q[sts_q] <= next_row;

@@ -396,12 +396,13 @@ module vtx_rx
   logic [11:0] placed_q;
   logic [11:0] j1_seen_q;
   logic [11:0] v1_seen_q;
+  logic [11:0] j1_frame_q;
   logic        placed;
   logic        aligned;
 
   assign spe_byte = sized_valid_q && sized_live_q && sized_pl_q;
-  assign v1_marker = spe_byte && sized_marker_q && sized_v_column_q;
-  assign j1_marker = spe_byte && sized_marker_q && !sized_v_column_q;
+  assign v1_marker = spe_byte && sized_marker_q && sized_v_column_q && j1_frame_q[sized_sts_q];
+  assign j1_marker = spe_byte && sized_marker_q && !(sized_v_column_q && j1_frame_q[sized_sts_q]);
   assign placed = placed_q[sized_sts_q];
   assign realign = (v1_marker && sized_phase_q != 2'd0) || (j1_marker && !(sized_at_origin_q && placed));
 
@@ -453,6 +454,21 @@ module vtx_rx
       if (v1_marker && placed) begin
         v1_seen_q[sized_sts_q] <= 1'b1;
       end
+    end
+  end
+
+  // j1 of the current frame seen
+  // a marker in the v1 columns is a j1 unless this frame's j1 came first, so that a j1 that
+  // moves up to 28 bytes later still re-aligns the entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j1_frame_q <= '0;
+    end else if (sized_valid_q && sized_slip_q) begin
+      j1_frame_q <= '0;
+    end else if (j1_marker) begin
+      j1_frame_q[sized_sts_q] <= 1'b1;
+    end else if (spe_byte && (sized_row_q != 4'd0 || sized_at_origin_q)) begin
+      j1_frame_q[sized_sts_q] <= 1'b0;
     end
   end
 
