@@ -19,10 +19,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $results/6_final_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $results/6_final_fast.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $results/6_final_$corner.spef
+}
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $results/6_final.lef
