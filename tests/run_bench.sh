@@ -1,9 +1,10 @@
 #!/bin/sh
 # usage: tests/run_bench.sh [test ...]   (no argument runs every test)
+# BENCH_OUT names another build folder (default build/tb)
 set -eu
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 tests=${*:-"workload sts_poll pointer_events connections size_change resets bursts registers"}
