@@ -65,7 +65,8 @@ $(eval $(call stamp,clock_tree,$(RESULTS)/3_3_chains.odb flow/clock_tree.tcl $(F
 $(eval $(call stamp,repair,$(RESULTS)/4_1_cts.odb flow/repair.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,global_route,$(RESULTS)/4_2_repair.odb flow/global_route.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl $(COMMON_TCL)))
-$(eval $(call stamp,final,$(RESULTS)/5_2_route.odb flow/final.tcl $(COMMON_TCL)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SDC) constraints/shift.sdc $(COMMON_TCL)))
+$(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/final.tcl $(COMMON_TCL)))
 
 # synthesis
 synth: $(RESULTS)/1_synth.v
@@ -96,6 +97,14 @@ $(eval $(call stage,4_2_repair,repair))
 $(eval $(call stage,5_1_grt,global_route))
 $(eval $(call stage,5_2_route,route))
 $(eval $(call stage,6_final,final))
+
+# ECO on the routed database
+# The first pass repairs under the flow constraints, the second repairs hold under the shift
+# constraints, which time the ports against scan_clk. Each pass saves 5_3_eco.
+$(RESULTS)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sha
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	MODE=flow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)
+	MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LOG)
 
 # timing and checks in every mode
 # The placed design with its chains, the repaired tree and the final layout are reported.

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/open.tcl
 
-open_stage 5_2_route
+open_stage 5_3_eco
 set results $::env(FLOW_DIR)/results
 global_connect
 
