@@ -98,8 +98,8 @@ as committed with this table.
      - No macro is rotated. The connection and state memories sit in the
        store rows.
      - macro orientation in the floorplan check and signoff grid, passing;
-       signoff ir could not run (no workload on the final netlist, see
-       signoff/pending)
+       signoff ir on the final layout (runs/signoff_eco.rst: 0.094%),
+       passing
    * - R10
      - The rotated macros put 76 used and 146 tied pins into 40 um slots with
        no room for capture flip-flops or store writes, and 40 um channels
@@ -126,9 +126,9 @@ as committed with this table.
      - Each SRAM clock pin hangs on the same leaf nets as its capture
        flip-flops and does not arrive after them.
      - clock report of each SRAM clock pin against its capture flip-flops
-       (runs/clock_tree.rst): a clock pin still arrives up to 0.012 ns after
-       its earliest capture flop, so not yet met; signoff slack misses by
-       0.088 ns elsewhere
+       (runs/signoff_eco.rst): the pins of u_stat_a arrive 0.023 ns after
+       its earliest capture flop, so not met; signoff slack passes in every
+       mode (+0.171 ns setup, +0.011 ns hold)
    * - C1
      - An add-side STS justification shows only on ``add_pl`` in its cycle.
        A common queue filled ahead from predicted positions put an overhead

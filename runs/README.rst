@@ -82,9 +82,29 @@ dash means the run did not reach that step.
      - \-
      - 0
      - 663,882 um2, 55.4%
+   * - `Whole sign-off run from a clean checkout <signoff_clean_checkout.rst>`_ (commit c0038c4)
+     - GDS, whole sign-off
+     - +0.435 ns
+     - +1.802 ns
+     - 0
+     - +0.009 ns
+     - 0
+     - 0
+     - 671,528 um2, 55.5%
+   * - `ECO stage and final sign-off run <signoff_eco.rst>`_ (commit e5e139b)
+     - GDS after the ECO stage, whole sign-off
+     - +0.171 ns
+     - +2.005 ns
+     - 0
+     - +0.011 ns
+     - 0
+     - 0
+     - 673,193 um2, 55.5%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
 placement is ``placed.png``. The clock tree builds are in ``clock_tree.rst``.
-Slack in the sign-off row is sign-off's own, with extracted parasitics and
-propagated clocks, and its TNS is the sum of the three missing endpoints.
+Slack in the sign-off rows is sign-off's own, with extracted parasitics and
+propagated clocks, and the TNS of the first is the sum of its three missing
+endpoints. pkt_clk slack in the sign-off rows is the flow's own report of the
+same database, since sign-off gives one worst slack over all clocks.
