@@ -55,7 +55,10 @@ on a pending row that no longer covered a miss: the electrical row, which the
 ECO stage had emptied, and the record row, which that same run filled by writing
 `runs/signoff.csv`. Both rows are now removed. Every check of the command
 itself passed, DRC and LVS included. No whole run has been made since, so no
-run has yet given SIGNOFF PASS.
+run has yet given SIGNOFF PASS. A run of every check but DRC on the same
+database with the pending rows of commit c6858da had passed 23 checks, with
+none failed, when this README was written; gatesim, mutants and rtl had not
+finished, and its verdict is not recorded.
 
 Closed: the full RTL and its specification, the testbench with all eight runs
 passing on the RTL and on both netlists, coverage and mutants, constraints for
@@ -93,7 +96,7 @@ Known weaknesses:
   markers, so the STS-1 re-aligns to a wrong position until the next J1
   marker. The specification gives the J1 marker in every frame.
 - The eight bench runs take 69 to 101 s together on a loaded machine, over
-  the 40 s aimed at, and the continuous-integration run took about 35 minutes
+  the 40 s aimed at, and the continuous-integration run took 38 to 47 minutes
   in a rehearsal on the same loaded machine, over the 20 minutes aimed at.
 - The queue depth rests on the specification's bound (one register read per
   16 cycles, no collision cost). The bursts run exercises 648-cycle bursts,
@@ -108,8 +111,9 @@ Known weaknesses:
 - The ECO stage judges fanout with the timer, which counts antenna diodes as
   loads where sign-off does not, so it may repair a net that sign-off passes.
 - The ECO stage's database in the final run was made at four threads from the
-  same routed database and script; `make signoff` builds it at eight threads
-  by default, which was not run to the end.
+  same routed database, with a copy of the script that differed only in its
+  comments and in where two margins are set. `make signoff` builds it at
+  eight threads by default, which was not run to the end.
 
 ## Repository
 
