@@ -6,7 +6,8 @@ PROJECT_DIR := $(abspath .)
 VARIANT ?=
 FLOW_DIR := build/flow$(if $(VARIANT),-$(VARIANT))
 RESULTS := $(FLOW_DIR)/results
-THREADS ?= 8
+# every stage runs at one thread count, so that a run repeats exactly
+override THREADS := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
@@ -36,8 +37,10 @@ all: place
 test:
 	scripts/ci_test.sh
 
+CHECK_JOBS ?= 8
 rtl-checks:
-	signoff run signoff/khamsin_vtx.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/khamsin_vtx.toml --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) \
+		--out build/signoff/rtl_checks
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after an
@@ -125,7 +128,7 @@ route: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/6_final/$(mode).done)
 
 # early sign-off on the placed database
 early: place
-	signoff run signoff/khamsin_vtx.toml --early $(PLACED)
+	signoff run signoff/khamsin_vtx.toml --early $(PLACED) --out build/signoff/early
 
 # floorplan and scan targets
 check-floorplan: place
@@ -240,7 +243,7 @@ netlist-sims-bad: controller-pulses-bad four-state-reset-bad scan-flush-bad
 
 $(VERIF_DIR)/%.v: $(RESULTS)/%.odb
 	@mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | openroad -no_init -exit -threads 4
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | openroad -no_init -exit -threads $(THREADS)
 
 controller-pulses: $(VERIF_NETLIST)
 	python3 scripts/controller_pulses.py $< --work $(VERIF_DIR)/controller_pulses | tee $(VERIF_DIR)/controller_pulses.log
@@ -269,3 +272,6 @@ scan-flush-bad: $(VERIF_NETLIST)
 	python3 scripts/scan_flush.py $(VERIF_DIR)/scan_break.v --work $(VERIF_DIR)/scan_break \
 		> $(VERIF_DIR)/scan_break.log 2>&1 || true
 	grep "^FAIL chain 3: the pattern never reached scan_out\[3\]" $(VERIF_DIR)/scan_break.log
+
+# further targets
+include $(wildcard mk/*.mk)

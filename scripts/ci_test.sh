@@ -4,8 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
 
 check() {
   local name=$1
@@ -13,21 +11,40 @@ check() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    echo "check $name: pass ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "check $name: pass ($((SECONDS - start)) s)" > build/ci/$name.result
   else
-    echo "check $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
+    {
+      echo "check $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 30 "$log" | sed 's/^/    /'
+    } > build/ci/$name.result
   fi
 }
 
-check unit_benches scripts/run_unit_tests.sh
-check signoff_function make rtl-checks
+# The function checks and the unit benches run beside synthesis and placement, which take eight
+# threads, so that the three lanes together stay within the machine's cores.
+rm -f build/ci/*.result
+check unit_benches scripts/run_unit_tests.sh &
+check signoff_function make rtl-checks CHECK_JOBS=6 &
 check placement make place
-check signoff_early make early
-check floorplan make check-floorplan
-check floorplan_bad_cases make check-floorplan-bad
+check signoff_early make early &
+check floorplan make check-floorplan &
+check floorplan_bad_cases make check-floorplan-bad &
+wait
+
+passed=0
+failed=0
+for name in unit_benches signoff_function placement signoff_early floorplan floorplan_bad_cases; do
+  if [ -f build/ci/$name.result ]; then
+    cat build/ci/$name.result
+  else
+    echo "check $name: FAIL, no result"
+  fi
+  if grep -q ': pass (' build/ci/$name.result 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
