@@ -1,0 +1,585 @@
+Khamsin-VTX integration
+=======================
+
+Khamsin-VTX is delivered as one flat hard block, ``khamsin_vtx``, with a die
+of 2374.56 x 1595.16 um in IHP SG13G2. It has ten two-port SRAMs, three
+functional clocks (core_clk, pkt_clk, reg_clk), the test clock scan_clk and
+the modes func, shift and capture. Its signals are routed on Metal1 to
+Metal5, and its supply grid ends in straps on TopMetal1, which carry the
+supply pins. TopMetal2 is left to the chip.
+
+Figures in this manual come from the final run of the block, which is a clean
+checkout of commit c0038c4 built through detailed routing, the ECO stage of
+commit e5e139b on that routed database, and the final stage after it
+(``6_final.odb`` with its slow and fast SPEF). The block is not signed off.
+The open items are listed at the end.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2374.56 x 1595.16 um
+   * - core
+     - 2354.40 x 1572.48 um, about 10 um inside the die on every side
+   * - signal layers inside the block
+     - Metal1 to Metal5
+   * - signal pins
+     - Metal2 on the north and south edges, Metal3 on the west and east
+       edges
+   * - supply pins
+     - VDD and VSS, 39 straps each on TopMetal1
+   * - free for the chip
+     - TopMetal2 over the whole block
+
+The final stage's LEF abstract obstructs Metal1 to TopMetal1 over the whole die, so the
+chip must not route any layer below TopMetal2 across the block. TopMetal2
+may cross the block anywhere, and it is the layer on which the chip's grid
+reaches the block's supply straps. No block signal uses TopMetal1 or
+TopMetal2.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The table gives each port's span
+along its edge, counted from the west end of the north and south edges and
+from the south end of the west and east edges. Where the placer was free to
+order the bits of a bus, the order is given as mixed, and the LEF abstract
+holds the exact position of every pin. The table is generated from the final
+database by ``scripts/pin_table.tcl`` (``make pin-table``).
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Pins
+     - Layer
+     - From (um)
+     - To (um)
+     - Order
+   * - north
+     - ``pa_c1j1v1``
+     - 1
+     - Metal2
+     - 1166.88
+     - 1166.88
+     -
+   * - north
+     - ``pa_data``
+     - 8
+     - Metal2
+     - 1167.84
+     - 1176.48
+     - mixed
+   * - north
+     - ``pa_pl``
+     - 1
+     - Metal2
+     - 1168.80
+     - 1168.80
+     -
+   * - north
+     - ``pa_en``
+     - 1
+     - Metal2
+     - 1172.64
+     - 1172.64
+     -
+   * - north
+     - ``add_data``
+     - 8
+     - Metal2
+     - 1197.60
+     - 1204.32
+     - bit 0 west
+   * - north
+     - ``add_en``
+     - 1
+     - Metal2
+     - 1205.28
+     - 1205.28
+     -
+   * - north
+     - ``add_pl``
+     - 1
+     - Metal2
+     - 1206.24
+     - 1206.24
+     -
+   * - north
+     - ``add_c1j1v1``
+     - 1
+     - Metal2
+     - 1207.20
+     - 1207.20
+     -
+   * - east
+     - ``pkt_out``
+     - 72
+     - Metal3
+     - 706.86
+     - 766.50
+     - bit 0 north
+   * - south
+     - ``pb_c1j1v1``
+     - 1
+     - Metal2
+     - 1157.28
+     - 1157.28
+     -
+   * - south
+     - ``pb_pl``
+     - 1
+     - Metal2
+     - 1158.24
+     - 1158.24
+     -
+   * - south
+     - ``pb_en``
+     - 1
+     - Metal2
+     - 1159.20
+     - 1159.20
+     -
+   * - south
+     - ``pb_data``
+     - 8
+     - Metal2
+     - 1160.16
+     - 1166.88
+     - bit 0 east
+   * - south
+     - ``scan_out``
+     - 8
+     - Metal2
+     - 1460.64
+     - 1467.36
+     - mixed
+   * - south
+     - ``scan_in``
+     - 8
+     - Metal2
+     - 1468.32
+     - 1475.04
+     - bit 0 west
+   * - south
+     - ``scan_clk``
+     - 1
+     - Metal2
+     - 1565.28
+     - 1565.28
+     -
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal2
+     - 1566.24
+     - 1566.24
+     -
+   * - south
+     - ``core_rst_n``
+     - 1
+     - Metal2
+     - 1567.20
+     - 1567.20
+     -
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal2
+     - 1568.16
+     - 1568.16
+     -
+   * - south
+     - ``core_clk``
+     - 1
+     - Metal2
+     - 1569.12
+     - 1569.12
+     -
+   * - south
+     - ``cpu_rdata``
+     - 32
+     - Metal2
+     - 1600.80
+     - 1676.64
+     - mixed
+   * - south
+     - ``cpu_wdata``
+     - 32
+     - Metal2
+     - 1601.76
+     - 1675.68
+     - mixed
+   * - south
+     - ``reg_clk``
+     - 1
+     - Metal2
+     - 1602.72
+     - 1602.72
+     -
+   * - south
+     - ``cpu_addr``
+     - 12
+     - Metal2
+     - 1610.40
+     - 1665.12
+     - mixed
+   * - south
+     - ``cpu_we``
+     - 1
+     - Metal2
+     - 1638.24
+     - 1638.24
+     -
+   * - south
+     - ``cpu_int``
+     - 1
+     - Metal2
+     - 1666.08
+     - 1666.08
+     -
+   * - south
+     - ``reg_rst_n``
+     - 1
+     - Metal2
+     - 1672.80
+     - 1672.80
+     -
+   * - south
+     - ``cpu_req``
+     - 1
+     - Metal2
+     - 1677.60
+     - 1677.60
+     -
+   * - south
+     - ``cpu_ack``
+     - 1
+     - Metal2
+     - 1678.56
+     - 1678.56
+     -
+   * - west
+     - ``pkt_rst_n``
+     - 1
+     - Metal3
+     - 797.58
+     - 797.58
+     -
+   * - west
+     - ``pkt_clk``
+     - 1
+     - Metal3
+     - 798.42
+     - 798.42
+     -
+   * - west
+     - ``pkt_in``
+     - 72
+     - Metal3
+     - 829.50
+     - 889.14
+     - bit 0 north
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Sinks
+     - Skew, every mode (slow corner, final run)
+   * - core_clk
+     - ``core_clk``, south
+     - 8.333 ns
+     - 5,345 flip-flop and SRAM clock pins behind ``u_core_occ``
+     - 0.466 ns, against the specification's 0.7 ns
+   * - pkt_clk
+     - ``pkt_clk``, west
+     - 8.0 ns
+     - 146 flip-flops behind ``u_pkt_occ``
+     - 0.108 ns, against the specification's 0.5 ns
+   * - reg_clk
+     - ``reg_clk``, south
+     - 20 ns
+     - 91 flip-flops of the register port, reg side
+     - 0.027 ns
+   * - scan_clk
+     - ``scan_clk``, south
+     - 40 ns
+     - every scan flip-flop in shift, the reg side in capture
+     -
+
+core_clk, pkt_clk and reg_clk are asynchronous to each other. core_clk and
+pkt_clk each pass a clock controller at the root of their tree, and reg_clk
+passes a clock multiplexer that selects scan_clk in the test modes. Every
+core_clk and pkt_clk register outside the controllers is clocked through its
+controller in func and capture, which ``make fast-clocking`` reports.
+
+The chip's clock tree must balance the block's insertion delay against that
+of its neighbours. Every port budget counts from the mean clock arrival at
+the block's registers, which is therefore the figure to balance against.
+The table gives it per corner in functional mode, with the earliest and
+latest register of each tree. The earliest and latest carry the 5% on-chip
+variation derate, and they leave out the seven flip-flops of each
+controller, which take the clock pin directly. The specification's
+insertion limit, controller included, is 3.0 ns on core_clk and 2.7 ns on
+pkt_clk at the slow corner. The table is printed by
+``scripts/pin_table.tcl`` after the pin table.
+
+.. list-table:: Clock insertion delay, func mode
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - core_clk
+     - slow
+     - 2.207
+     - 2.460
+     - 2.906
+   * - core_clk
+     - fast
+     - 0.963
+     - 1.082
+     - 1.306
+   * - pkt_clk
+     - slow
+     - 1.639
+     - 1.696
+     - 1.926
+   * - pkt_clk
+     - fast
+     - 0.655
+     - 0.697
+     - 0.803
+   * - reg_clk
+     - slow
+     - 0.742
+     - 0.795
+     - 0.847
+   * - reg_clk
+     - fast
+     - 0.318
+     - 0.349
+     - 0.381
+
+In capture the core and pkt trees carry the same paths as in functional
+mode. In shift scan_clk leaves each controller into its tree, so it arrives
+through the same buffers. Only functional mode was tabulated.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-flop synchronizer, so a domain leaves reset two to
+three cycles of its own clock after its pin rises. Each pin must stay low
+for at least 60 ns (three reg_clk cycles), because the other half of the
+register port samples it through a synchronizer. The SDC bounds the path
+from each reset pin to 8 ns and gives it no hold check. The timing of the register port
+around each reset is given in the Khamsin-VTX interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock domain
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - core_clk
+     - The datapath is cleared and ``add_data`` is 0xFF. After release a
+       sweep of 512 core_clk cycles initializes the memories, during which
+       the telecom inputs are ignored and register accesses wait. All slots
+       are then empty with unequipped fill. The connections and group sizes
+       are cleared, and an access in flight on the register port is
+       abandoned.
+   * - ``pkt_rst_n``
+     - pkt_clk
+     - Both packet stages are cleared, so ``pkt_out`` is 0 and ``pkt_in`` is
+       ignored. After release ``pkt_out`` follows ``pkt_in`` two pkt_clk
+       cycles later. No other port sees this reset.
+   * - ``reg_rst_n``
+     - reg_clk
+     - ``cpu_ack`` and ``cpu_int`` are 0 and the register port inputs are
+       ignored. An access in flight is abandoned without acknowledge, and a
+       request still held high after release is served again. Connections,
+       settings and traffic are not disturbed.
+
+In shift and capture the synchronizers pass the reset pins straight through,
+so the tester must hold all three pins high.
+
+Scan and test
+-------------
+
+The block has eight scan chains. Every flip-flop outside the two clock
+controllers is a scan flip-flop, and each chain holds flip-flops of one
+clock domain only, so no chain needs a lockup latch. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flip-flops
+   * - 0, 2, 4
+     - core_clk
+     - 887 each
+   * - 1, 3, 5
+     - core_clk
+     - 888 each
+   * - 6
+     - pkt_clk
+     - 146
+   * - 7
+     - reg_clk
+     - 91
+
+The chain lengths are those that the flow's chain report gives for the
+placed database of the final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - core_clk, pkt_clk, reg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk, except in the controllers' own flip-flops
+   * - capture
+     - 1
+     - 0
+     - a launch and capture pulse pair of core_clk and of pkt_clk, and the
+       tester's scan_clk pulses on the reg side
+
+``test_mode`` is static within a mode. ``scan_en``, ``scan_in`` and
+``scan_out`` are timed against scan_clk with 16 ns of external delay in and
+out. ``scan_en`` may change only while scan_clk is low, because each
+controller changes its output over at the edge of ``scan_en`` and relies on
+both of its clock inputs being low at that moment.
+
+The fall of ``scan_en`` triggers the capture. Each controller synchronizes
+the fall into its fast clock and then opens its clock gate for exactly two
+cycles, so its tree receives a launch pulse and a capture pulse at the full
+rate and no other pulse. The pulses are the fifth and sixth rising edges of
+the fast clock after the fall, or the sixth and seventh if the synchronizer
+resolves late. core_clk and pkt_clk must therefore run throughout capture,
+and ``scan_en`` must stay low for at least eight cycles of each fast clock
+(66.7 ns on core_clk), which two scan_clk periods cover. A netlist
+simulation of each controller (``make controller-pulses``) checks the two
+pulses and the absence of a runt pulse at the shift handover.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, 39 for VDD and 39 for
+VSS. They run north to south over the whole core, 2.2 um wide, with one VDD
+and one VSS strap in every 60 um, and join the Metal5 straps and the Metal1
+rails below. The chip's grid must connect to every strap from TopMetal2.
+The SRAM array supply ``VDDARRAY!`` is joined to VDD inside the block, so
+the block needs one supply pair only.
+
+The specification holds the static IR drop of each rail to 3%. This is the
+block's share only. It is measured from the TopMetal1 pins with the supply
+taken as ideal there, and the drop in the chip's grid above adds to it. The final run gives 0.094% (1.13 mV) at the workload's power of
+81.96 mW at the typical corner. The chip's own drop down to the TopMetal1
+straps must be budgeted on top.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off views into ``build/handoff/``. They are
+the LEF abstract, a Liberty model for each corner and mode, the SPEF of
+each corner and the SDC of each mode. The chip also receives the GDS and
+the scan-inserted netlist of the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - LEF abstract
+     - placement and routing of the chip, with the pins and the
+       obstruction of Metal1 to TopMetal1
+   * - Liberty, per corner and mode
+     - timing of the block as a cell in the chip's timing of that corner and
+       mode
+   * - SPEF, per corner
+     - timing of the flat netlist in the chip's sign-off at that corner
+   * - SDC, per mode
+     - the block's clocks, port budgets and timing exceptions in that mode
+
+The chip must time the block in each of its three modes with the matching
+views, and set ``test_mode`` and ``scan_en`` as the mode table above gives.
+In func the chip drives core_clk, pkt_clk and reg_clk. In shift it drives
+scan_clk. In capture it drives core_clk,
+pkt_clk and scan_clk. The SDC of each mode gives the external delays
+against the clock that the block's port registers receive in that mode, and
+each of its timing exceptions carries its reason. The Liberty models and
+the SPEF at the fast corner serve the hold checks.
+
+Open items
+----------
+
+The block is not signed off, because no whole run of the sign-off command
+has yet given SIGNOFF PASS. The following items are open or known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - clock pins of ``u_stat_a/u_mem``
+     - They arrive 0.023 ns after the earliest of their 16 capture
+       flip-flops at the slow corner in every mode, where none after is
+       required. It is listed as pending.
+   * - whole sign-off run
+     - A run that gives SIGNOFF PASS with the current pending rows is still
+       to be made.
+   * - surviving mutants
+     - Five mutants survive, each for a reason read from the design.
+   * - missing J1 marker
+     - A frame without its J1 marker makes its V1 markers count as J1
+       markers, so the STS-1 aligns to a wrong position until the next J1
+       marker. The specification gives the J1 marker in every frame.
+   * - run times
+     - The bench runs take 69 to 101 s and the continuous-integration run
+       38 to 47 minutes on a loaded machine, over the 40 s and 20 minutes
+       aimed at.
+   * - register reads during bursts
+     - The queue depth rests on one register read per 16 cycles. No test
+       drives reads at that rate during a 648-cycle burst.
+   * - first V2 after mid-multiframe alignment
+     - An interpreter aligned in mid-multiframe decodes its first V2 with
+       whatever V1 information its context holds, which can delay the first
+       pointer's acceptance.
+   * - SRAM read data capture
+     - The SRAM wrappers capture read data on every edge without an enable,
+       which relies on the macro holding its output between reads.
+   * - IR drop
+     - The drop is static, with ideal supplies at the 39 TopMetal1 pins of
+       each rail. The chip's grid drop comes on top.
+   * - ECO fanout count
+     - The ECO stage counts antenna diodes as loads where sign-off does not,
+       so it may repair a net that sign-off passes.
+   * - ECO database threads
+     - The final run's ECO database was made at four threads. ``make
+       signoff`` builds it at eight, which was not run to the end.
