@@ -674,7 +674,11 @@ pkt_clk flip-flops and chain 7 reg_clk flip-flops. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``. In functional mode ``scan_in`` is ignored
 and ``scan_out`` has no meaning.
 
-``scan_en`` may change only while scan_clk is low. In capture, core_clk and
+``scan_en`` may change only while scan_clk is low, from 1 ns after its fall
+to 2 ns before its next rise. The controllers switch their output from
+scan_clk to the fast clock on ``scan_en``, which reaches the pkt controller's
+output stage up to 1.4 ns later than scan_clk does at the slow corner, so a
+later change lets a shortened scan_clk pulse through. In capture, core_clk and
 pkt_clk must run. After ``scan_en`` falls, each clock controller gives two
 full-rate pulses of its fast clock, a launch and a capture, and no other
 pulse. The pulses are the fifth and sixth rising edges of the fast clock
