@@ -543,82 +543,6 @@ foreach macro $srams {
 }
 estimate_parasitics -placement
 
-# Every capture flop on another leaf must clock at least the margin after its macro's clock
-# pins, which covers the gap between these estimates and extraction, and one on the macro's own
-# leaf no earlier than the pins. A capture leaf that still arrives earlier gets one more buffer
-# ahead of its driver in each round, as far as the latest arrival of the tree allows. An early
-# flop on the macro's own leaf, or on a leaf that may not be delayed, moves to the nearest leaf
-# with room that arrives late enough.
-set sram_margin 0.02
-set leaf_reach 80.0
-set leaves {}
-foreach sink [all_sinks $core_root] {
-  if {[is_flop_clock $sink]} {
-    dict set leaves [$sink getNet] 1
-  }
-}
-set leaves [dict keys $leaves]
-for {set round 0} {$round < 3} {incr round} {
-  set leaf_times {}
-  foreach net $leaves {
-    set times {}
-    foreach load [loads_of $net] {
-      if {[is_flop_clock $load]} {
-        lappend times [arrival $load core_clk]
-      }
-    }
-    dict set leaf_times $net [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-  set delayed 0
-  set moved 0
-  set done {}
-  foreach macro $srams {
-    set clock_pin [$macro findITerm A_CLK]
-    set own_leaf [$clock_pin getNet]
-    set pin_time [arrival $clock_pin core_clk]
-    foreach flop [capture_flops $macro] {
-      set clock [$flop findITerm CLK]
-      set net [$clock getNet]
-      set needed [expr {$net eq $own_leaf ? $pin_time : $pin_time + $sram_margin}]
-      if {[arrival $clock core_clk] >= $needed} {
-        continue
-      }
-      lassign [dict get $leaf_times $net] first last
-      if {$net ne $own_leaf && $last + $delay_step <= $core_ceiling} {
-        if {![dict exists $done $net]} {
-          delay_leaf $net "[$net getName]_align_$round"
-          dict set done $net 1
-          incr delayed
-        }
-        continue
-      }
-      lassign [location_of $flop] x y
-      set target ""
-      foreach other $leaves {
-        lassign [dict get $leaf_times $other] other_first other_last
-        if {$other eq $net || [llength [loads_of $other]] >= $fanout_limit
-            || $other_first < $pin_time + $sram_margin || $other_last > $core_ceiling} {
-          continue
-        }
-        set reach [distance [[driver_of $other] getInst] $x $y]
-        if {$reach <= $leaf_reach && ($target eq "" || $reach < $target_reach)} {
-          set target $other
-          set target_reach $reach
-        }
-      }
-      if {$target ne ""} {
-        move_loads [list $clock] $target
-        incr moved
-      }
-    }
-  }
-  puts "capture flops after their macros, round $round: $delayed leaves delayed, $moved flops moved"
-  if {!$delayed && !$moved} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
 # scan clock balance
 # In shift the port budgets count from the mean scan_clk arrival over all registers, and the
 # paths between domains run on scan_clk at both ends, so the three trees must reach their
@@ -672,6 +596,110 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$added} {
     break
   }
+}
+
+# SRAM clock pins against their capture flops
+# Every capture flop on another leaf must clock at least the margin after its macro's clock
+# pins, and one on the macro's own leaf no earlier than the pins. The margin covers the gap
+# between these estimates and extraction, which moved the pins against their earliest flop by
+# up to 0.026 ns on the routed layout. A capture leaf that still arrives earlier gets one more
+# buffer ahead of its driver in each round, as far as the latest arrival of the tree allows. An
+# early flop on the macro's own leaf, or on a leaf that may not be delayed, moves to the nearest
+# leaf with room that arrives late enough, or else gets a buffer of its own on its leaf. This
+# runs after the scan balance and legalizes before each measurement, because legalization alone
+# once moved a pin 0.027 ns against its flops.
+set sram_margin 0.04
+set leaf_reach 80.0
+set capture_delays 0
+set leaves {}
+foreach sink [all_sinks $core_root] {
+  if {[is_flop_clock $sink]} {
+    dict set leaves [$sink getNet] 1
+  }
+}
+set leaves [dict keys $leaves]
+for {set round 0} {$round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set leaf_times {}
+  foreach net $leaves {
+    set times {}
+    foreach load [loads_of $net] {
+      if {[is_flop_clock $load]} {
+        lappend times [arrival $load core_clk]
+      }
+    }
+    if {[llength $times]} {
+      dict set leaf_times $net [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  set delayed 0
+  set moved 0
+  set done {}
+  foreach macro $srams {
+    set clock_pin [$macro findITerm A_CLK]
+    set own_leaf [$clock_pin getNet]
+    set pin_time [arrival $clock_pin core_clk]
+    foreach flop [capture_flops $macro] {
+      set clock [$flop findITerm CLK]
+      set net [$clock getNet]
+      set needed [expr {$net eq $own_leaf ? $pin_time : $pin_time + $sram_margin}]
+      if {[arrival $clock core_clk] >= $needed} {
+        continue
+      }
+      if {![dict exists $leaf_times $net]} {
+        continue
+      }
+      lassign [dict get $leaf_times $net] first last
+      if {$net ne $own_leaf && $last + $delay_step <= $core_ceiling} {
+        if {![dict exists $done $net]} {
+          delay_leaf $net "[$net getName]_align_$round"
+          dict set done $net 1
+          incr delayed
+        }
+        continue
+      }
+      lassign [location_of $flop] x y
+      set target ""
+      foreach other [dict keys $leaf_times] {
+        lassign [dict get $leaf_times $other] other_first other_last
+        if {$other eq $net || [llength [loads_of $other]] >= $fanout_limit
+            || $other_first < $pin_time + $sram_margin || $other_last > $core_ceiling} {
+          continue
+        }
+        set reach [distance [[driver_of $other] getInst] $x $y]
+        if {$reach <= $leaf_reach && ($target eq "" || $reach < $target_reach)} {
+          set target $other
+          set target_reach $reach
+        }
+      }
+      if {$target ne ""} {
+        move_loads [list $clock] $target
+        incr moved
+      } else {
+        move_loads [list $clock] [add_buffer capture_delay_$capture_delays sg13g2_buf_2 $x $y $net]
+        incr capture_delays
+        incr moved
+      }
+    }
+  }
+  puts "capture flops after their macros, round $round: $delayed leaves delayed, $moved flops moved"
+  if {!$delayed && !$moved} {
+    break
+  }
+}
+
+foreach macro $srams {
+  set pin_time [arrival [$macro findITerm A_CLK] core_clk]
+  set first ""
+  foreach flop [capture_flops $macro] {
+    set time [arrival [$flop findITerm CLK] core_clk]
+    if {$first eq "" || $time < $first} {
+      set first $time
+    }
+  }
+  puts [format "%s: clock pins at %.3f ns, earliest capture flop %+.3f ns after them" [$macro getName] \
+    $pin_time [expr {$first - $pin_time}]]
 }
 
 detailed_placement
