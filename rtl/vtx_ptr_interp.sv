@@ -48,8 +48,15 @@ module vtx_ptr_interp
   localparam logic [2:0] IND_DEC = 3'd4;
   localparam logic [2:0] IND_NORMAL = 3'd5;
   localparam logic [2:0] IND_NEW = 3'd6;
+  localparam logic [2:0] IND_NONE = 3'd7;
 
-  localparam context_word_t INITIAL_CONTEXT = {30'd0, STATE_LOP};
+  // an all-ones V1 always saves value bits 11, so the all-ones class with other bits never comes
+  // from a V1, and it marks a saved field with no V1 and the pending justification in bits 1:0
+  localparam logic [3:0] SAVED_NONE = {FLAG_ONES, JUST_NONE};
+  localparam logic [3:0] SAVED_INC = {FLAG_ONES, JUST_INC};
+  localparam logic [3:0] SAVED_DEC = {FLAG_ONES, JUST_DEC};
+
+  localparam context_word_t INITIAL_CONTEXT = {3'd0, SAVED_NONE, 23'd0, STATE_LOP};
 
   // fetch: context read address
   logic       in_byte;
@@ -216,6 +223,7 @@ module vtx_ptr_interp
 
   // V2 pointer decode
   logic [1:0] saved_class;
+  logic       v1_saved;
   logic [9:0] pointer_value;
   logic [9:0] pointer_change;
   logic [2:0] i_changes;
@@ -229,6 +237,7 @@ module vtx_ptr_interp
   logic [2:0] indication;
 
   assign saved_class = context_word.saved[3:2];
+  assign v1_saved = saved_class != FLAG_ONES || context_word.saved[1:0] == 2'b11;
   assign pointer_value = {context_word.saved[1:0], decode_data_q};
   assign pointer_change = pointer_value ^ {2'b00, context_word.active_pointer};
   assign i_changes = 3'(pointer_change[9]) + 3'(pointer_change[7]) + 3'(pointer_change[5]) + 3'(pointer_change[3]) + 3'(pointer_change[1]);
@@ -240,8 +249,11 @@ module vtx_ptr_interp
   assign increment = in_norm && saved_class == FLAG_NORMAL && i_changes >= 3'd3 && d_changes <= 3'd2;
   assign decrement = in_norm && saved_class == FLAG_NORMAL && d_changes >= 3'd3 && i_changes <= 3'd2;
 
+  // a V2 whose V1 was not seen since alignment is not decoded
   always_comb begin
-    if (saved_class == FLAG_ONES && decode_data_q == 8'hFF) begin
+    if (!v1_saved) begin
+      indication = IND_NONE;
+    end else if (saved_class == FLAG_ONES && decode_data_q == 8'hFF) begin
       indication = IND_AIS;
     end else if (saved_class == FLAG_NDF && value_valid) begin
       indication = IND_NDF;
@@ -353,7 +365,7 @@ module vtx_ptr_interp
 
   always_comb begin
     pointer_context = current;
-    pointer_context.saved = {2'b00, JUST_NONE};
+    pointer_context.saved = SAVED_NONE;
 
     if (event_kind != EVENT_NONE) begin
       pointer_context.event_kind = event_kind;
@@ -369,10 +381,10 @@ module vtx_ptr_interp
 
     case (update_indication_q)
       IND_INC: begin
-        pointer_context.saved = {2'b00, JUST_INC};
+        pointer_context.saved = SAVED_INC;
       end
       IND_DEC: begin
-        pointer_context.saved = {2'b00, JUST_DEC};
+        pointer_context.saved = SAVED_DEC;
       end
       IND_NDF: begin
         if (current.state == STATE_NORM) begin
@@ -426,18 +438,20 @@ module vtx_ptr_interp
       next_context = INITIAL_CONTEXT;
     end else if (update_v1_q) begin
       next_context.saved = {update_v1_class_q, update_data_q[1:0]};
+    end else if (update_v2_q && update_indication_q == IND_NONE) begin
+      next_context.saved = SAVED_NONE;
     end else if (update_v2_q) begin
       next_context = pointer_context;
     end else if (update_v3_q) begin
-      if (current.saved[1:0] == JUST_DEC) begin
+      if (current.saved == SAVED_DEC) begin
         store_write = 1'b1;
         v5_written = current.state == STATE_NORM && update_v3_v5_q;
         next_context.active_pointer = update_active_minus_q;
       end
     end else if (update_v4_q) begin
-      next_context.saved = 4'd0;
+      next_context.saved = SAVED_NONE;
     end else if (update_spe_q) begin
-      if (update_opportunity_q && current.saved[1:0] == JUST_INC) begin
+      if (update_opportunity_q && current.saved == SAVED_INC) begin
         next_context.active_pointer = update_active_plus_q;
       end else begin
         store_write = 1'b1;

@@ -496,7 +496,7 @@ module vtx_ptr_interp_tb;
     for (int address = 0; address < 512; address++) begin
       context_word = context_of(0, address);
       status_word = status_of(0, address);
-      if (context_word != context_word_t'({29'd0, STATE_LOP}) || status_word != status_word_t'({2'b00, address < 336, 13'h1000})) begin
+      if (context_word != context_word_t'({3'd0, FLAG_ONES, JUST_NONE, 23'd0, STATE_LOP}) || status_word != status_word_t'({2'b00, address < 336, 13'h1000})) begin
         fail($sformatf("sweep left %0d with %h %h", address, context_word, status_word));
       end
     end
@@ -597,7 +597,7 @@ module vtx_ptr_interp_tb;
     check_all("re-initialization");
     for (int trib = 0; trib < TRIBS; trib++) begin
       context_word = context_of(0, trib_address[trib]);
-      if (context_word != context_word_t'({3'd1, 27'd0, STATE_LOP})) begin
+      if (context_word != context_word_t'({3'd1, FLAG_ONES, JUST_NONE, 23'd0, STATE_LOP})) begin
         fail($sformatf("tributary %0d context %h after re-initialization", trib_address[trib], context_word));
       end
     end
