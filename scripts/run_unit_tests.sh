@@ -3,12 +3,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/unit
+# UNIT_OUT names another build folder, SRAM_CORE another behavioural core of the macros,
+# UNIT_JOBS the compile threads
+out=${UNIT_OUT:-build/unit}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+core=${SRAM_CORE:-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v}
+[ -f "$core" ] || { echo "unit benches: no SRAM core model $core"; exit 1; }
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  $core"
 rtl="rtl/vtx_pkg.sv $(ls rtl/*.sv | grep -v -e '^rtl/vtx_pkg.sv$' -e '^rtl/khamsin_vtx.sv$')"
 benches=${*:-$(cd tests/unit && ls *_tb.sv | sed 's/\.sv$//')}
 
@@ -17,7 +21,7 @@ failed=0
 mkdir -p $out
 for bench in $benches; do
   log=$out/$bench.log
-  if verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  if verilator --binary --timing --assert --timescale 1ns/1ps -j ${UNIT_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \
       -DFUNCTIONAL --top-module $bench --Mdir $out/$bench -o $bench \
       $rtl $models tests/unit/$bench.sv > $log 2>&1 \
     && timeout 300 $out/$bench/$bench >> $log 2>&1 \
