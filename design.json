@@ -76,13 +76,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sts_poll",
       "+test=pointer_events",
       "+test=connections",
       "+test=size_change",
-      "+test=resets",
       "+test=bursts",
-      "+test=registers"
+      "+test=registers",
+      "+test=first_pointer"
     ]
   },
   "spec": "doc/specification.rst",
