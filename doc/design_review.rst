@@ -5,7 +5,8 @@ The table keeps the faults found by working concrete cases through the plan
 of the block against the requirements, each with the fix that the design now
 carries and the test or run that must show it. Findings R1 to R12 come from
 the review of the plan before design work, and C1 to C5 from a second
-reading of the same plan.
+reading of the same plan. D1 was found while the RTL was checked against the
+specification.
 
 Tests named ``test=...`` are runs of the top-level testbench, and ``runs/``
 records the layout runs. "Passing" means that the run passed on the design
@@ -27,8 +28,8 @@ as committed with this table.
      - high
      - Each receiver and the add-side timing keep a position entry per
        STS-1, set by that STS-1's markers and advanced on its SPE bytes.
-     - test=sts_poll (every tributary stays in NORM while single STS-1s
-       justify at STS level), passing
+     - test=workload, after its measurement (every tributary stays in NORM
+       while single STS-1s justify at STS level), passing
    * - R2
      - Register reads of the status memories had no collision handling.
        Polling all status words under traffic met a write about once per
@@ -37,7 +38,7 @@ as committed with this table.
      - The interpreter does not write the word being read in that cycle and
        holds the write instead, so a reader gets the word from before
        the write.
-     - test=sts_poll (every status word polled twice in full traffic, with
+     - test=workload (every status word polled twice in full traffic, with
        the SRAM wrappers' collision assertion), passing
    * - R3
      - After a new connection or the sweep, the first V5 left at an offset
@@ -72,8 +73,8 @@ as committed with this table.
      - An access in flight is abandoned without an acknowledge, the holding
        registers are not reset, and each handshake half handles the other
        domain's reset as in C3.
-     - test=resets, passing, and the unit bench of the register port
-       (360 single-reset cases), passing
+     - test=connections, after the connection changes, passing, and the unit
+       bench of the register port (360 single-reset cases), passing
    * - R7
      - One V5 position per tributary lost one of two close V5s (pointer 103
        then NDF to 0, or 139 to 0 on VT2).
@@ -123,12 +124,13 @@ as committed with this table.
        paths, so an SRAM clock pin 0.7 ns after its capture flip-flops met
        the skew target and failed setup.
      - low
-     - Each SRAM clock pin hangs on the same leaf nets as its capture
-       flip-flops and does not arrive after them.
+     - Both clock pins of each SRAM hang on the net that drives the leaf of
+       one of its capture flip-flops, one buffer ahead of the leaves, and
+       every capture flip-flop on another leaf is held 0.04 ns after the
+       pins at the tree.
      - clock report of each SRAM clock pin against its capture flip-flops
-       (runs/signoff_eco.rst): the pins of u_stat_a arrive 0.023 ns after
-       its earliest capture flop, so not met; signoff slack passes in every
-       mode (+0.171 ns setup, +0.011 ns hold)
+       in every mode, run by ``make signoff`` on the final layout
+       (runs/signoff_release.rst)
    * - C1
      - An add-side STS justification shows only on ``add_pl`` in its cycle.
        A common queue filled ahead from predicted positions put an overhead
@@ -138,7 +140,7 @@ as committed with this table.
      - The generator builds SPE bytes only, into an eight-byte queue per
        STS-1 that is emptied by that STS-1's SPE bytes, and overhead is
        inserted at the output.
-     - test=sts_poll (add-side STS justifications, ``add_pl`` low after H3
+     - test=workload (add-side STS justifications, ``add_pl`` low after H3
        and high on H3), passing
    * - C2
      - A slot whose source came back from AIS or LOP kept its old read and
@@ -158,7 +160,7 @@ as committed with this table.
      - Each half takes the other domain's reset, synchronized into its own
        clock, as a synchronous clear, and a write started in the core
        finishes.
-     - test=resets (reg reset in the middle of a connection write) and
+     - test=connections (reg reset in the middle of a connection write) and
        signoff crossings on the routed design, passing
    * - C4
      - With ``add_en`` high for 648 cycles and port A writes meeting the
@@ -170,7 +172,9 @@ as committed with this table.
        one cycle in 16, and the queues cover the remaining shortfall of a
        648-cycle run.
      - test=bursts (648-cycle ``add_en`` bursts against 1, 1, 0 and 1, 0
-       port patterns with identity connections), passing
+       port patterns with identity connections, for a multiframe without
+       register reads and one with status reads of both ports back to back,
+       one in about 35 cycles), passing
    * - C5
      - A byte in the interpreter pipeline during a size change wrote its old
        NORM context back over the re-initialization. An unused index then
@@ -180,4 +184,21 @@ as committed with this table.
        between the bytes mapped with the old and the new size, and a byte
        that finds its re-initialization still in flight takes the initial
        context.
-     - test=size_change, passing
+     - test=size_change (on both ports also a V1 byte between the third and
+       the fourth re-initialization operation, which is mapped with the old
+       size), passing
+   * - D1
+     - An STS-1 aligned by the J1 marker of frame 1, as after a core reset
+       when its first J1 opens frame 0, passed its first V2 with no V1 since
+       alignment. The context read as a normal V1 with value bits 00, so the
+       V2 counted as the first of three new pointers and the tributary left
+       LOP a multiframe early. In NORM, a V2 after a missed V1 with NDF
+       enabled could be taken as an increment or a decrement.
+     - medium
+     - V2, V4, the sweep and a re-initialization leave the context's saved
+       field in the all-ones class with value bits other than 11, which no V1
+       gives. A V2 that finds this is not decoded and changes no state or
+       count.
+     - test=first_pointer (swept contexts aligned at the J1 of frame 1, and
+       an STS-1 in NORM whose J1 comes one byte late, each with NDF enabled
+       in the missed V1), passing

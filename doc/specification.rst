@@ -196,9 +196,12 @@ group's size. Before it takes effect, the receiver passes four
 re-initialization operations for tributaries ``{group, 0}`` to
 ``{group, 3}`` into the interpreter pipeline, one in each cycle that carries
 no byte at that stage. Each operation carries the new size and a present bit,
-which is 0 only for VT 3 of a group that is now VT2. Every byte mapped with
-the old size therefore enters the interpreter before the operations, and
-every byte mapped with the new size after them.
+which is 0 only for VT 3 of a group that is now VT2. The group takes the new
+size in the cycle of the fourth operation, so every byte mapped with the new
+size enters the interpreter after all four. A byte of the group that comes
+between two operations is still mapped with the old size. A V1 byte in that
+gap is therefore judged against the old size bits, and with new size bits
+in the traffic it makes the next V2 invalid.
 
 Changes of several groups are applied one group at a time, lowest group
 first. The search for the lowest differing group takes two cycles to see a
@@ -319,12 +322,34 @@ interrupt status, in the cycle in which the context write of the V2 is
 presented (*c* + 5 for a V2 that reaches the interpreter in cycle *c*). The
 sweep and re-initialization put tributaries into LOP without an event.
 
-The context has no spare bit to mark a missed V1. If an STS-1 becomes
-aligned after the V1 bytes of a multiframe, for example by a J1 marker in
-frame 1 that completes alignment, each V2 of that multiframe is decoded with
-whatever V1 information the context holds. This is a known limitation. The
-first pointer after such an alignment can be counted as invalid, which
-delays its acceptance.
+First pointer after alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+V1 and V2 carry one pointer word, and a pointer value, a new data flag or a
+justification is taken only from a whole word (*Synchronization of Digital
+Telecommunications Networks*, section 2.5.8, the rules for pointer
+interpretation at the receiver). A V2 is therefore not decoded when the
+interpreter has received no V1 of the tributary since its STS-1 became
+aligned, since the sweep or since a re-initialization. Such a V2 counts for
+nothing. The state, the active and candidate pointers and both counts keep
+their values, and no LOP event is given. The bytes that follow are written
+into the elastic store as usual.
+
+Every tributary of an STS-1 that becomes aligned after its V1 bytes meets
+this rule, for example when a J1 marker in frame 1 completes alignment.
+After a core reset this happens when the first J1 marker of an STS-1 opens
+frame 0 while its entry's phase is 0, because its V1 markers then agree in
+that frame and its J1 marker agrees only in the next. From LOP, the third
+equal new pointer then arrives in the fourth multiframe in which the STS-1
+is aligned.
+
+The interpreter does not see alignment. It knows that no V1 has been
+received from the saved field of the context (see the context word), which
+V2, V4, the sweep and a re-initialization leave without a V1. If an STS-1
+loses alignment in frame 0 after the V1 of a tributary and is aligned again
+at the J1 of frame 1, which needs a J1 that moves later within frame 0, the
+V2 of that frame is decoded with the V1 received before the loss. The
+testbench does not drive this case.
 
 Justification and the V5 map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,6 +394,15 @@ store and status reads of one position happen at the same clock edge, so
 they always agree. The sweep writes the context and status memories
 directly and bypasses the write unit, which stays frozen while the sweep
 runs. Nothing reads these memories during the sweep.
+
+A held unit is written in the next cycle that does not meet its read, and a
+new write in that cycle is held in its place, so after a collision the
+writes of a run of bytes land one cycle late until a cycle brings no new
+write. A reader can therefore see a word a cycle later than the pipeline
+timing alone gives. The behavioural model of the macros returns the old word
+when a read and a write meet, so a write that is not held when it should be
+shows in simulation only through the wrappers' collision assertion, which
+every testbench run keeps enabled.
 
 Memory switch and pointer generator
 -----------------------------------
@@ -595,6 +629,17 @@ cycles, the closest spacing of two restarts of one STS-1. A flush wins over
 an issue or a push for the same STS-1 in the same cycle, and a position that
 the generator chooses for an STS-1 in the cycle of its start is not issued.
 
+A restart or a flush does not restart the slots of the STS-1. Each slot goes
+on from its generator state, in which every position that reached the queue
+before the flush has moved the read pointer on, although its byte was
+discarded. A slot therefore skips the store byte of a position of it that
+was queued at the flush, and a position that was still in the generator
+writes no state, so its store byte goes out at the next position of the
+slot. A slot has at most one position among the nine bytes sent as 0xFF,
+so it skips one store byte or none. Which of the positions were queued
+depends on how far the generator ran ahead, which no port shows, so the
+testbench takes up each slot again from its next V1.
+
 The latency from ``add_en`` to its byte is fixed at four cycles. A byte whose
 ``add_en`` is high in cycle *n* is on ``add_data`` in cycle *n* + 4. Transport
 overhead bytes are sent as 0x00. ``add_data`` holds its value in other
@@ -622,6 +667,17 @@ address is presented. The capture has no enable and loads at every clock
 edge, because the macro holds its output between reads. The wrapper's read
 data therefore shows the last word read and changes one edge after each
 read's macro edge.
+
+The hold rests on the macro's datasheet (*RM_IHPSG13_2P_512x32_c2_bm_bist*
+and *RM_IHPSG13_2P_512x16_c2_bm_bist*, sections Operation Tables and Timing
+Diagrams). A cycle of port B without ``B_MEN`` and ``B_REN`` is a no
+operation, and ``B_DOUT`` keeps the word of the last read through it. The
+datasheet treats the two ports as independent and says nothing more about a
+write on port A to the word last read on port B. The kit's Verilog model
+loads ``B_DOUT`` only at a read of port B, and its output holds while port
+A writes the same word. The unit test of the wrappers checks this with
+the kit's model, and the hold in the silicon macro is taken from the
+datasheet alone.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -677,8 +733,10 @@ read's macro edge.
    * - 28:25
      - From V1 to V2, the flag class in bits 28:27 (0 normal, 1 NDF
        enabled, 2 invalid, 3 all ones) and value bits 9:8 in bits 26:25.
-       From V2 to V4, the pending justification in bits 26:25 (0 none,
-       1 increment, 2 decrement).
+       At other times bits 28:27 are 3 and bits 26:25 hold the pending
+       justification (0 none, 1 increment, 2 decrement), which is kept from
+       V2 to V4. An all-ones V1 leaves value bits 3, so class 3 with other
+       value bits means that no V1 has been received.
    * - 31:29
      - store write pointer
 
@@ -792,6 +850,16 @@ during it. Every connection and setting stays as it was. After its own
 reset the reg half takes the acknowledge as high until it has seen it low,
 so a level left from an abandoned access never completes a new one. The
 configuration registers are reset by the core reset only.
+
+The core half keeps an abandon flag until the access ends, although the
+abandon condition itself always lasts that long. An access is abandoned
+when the synchronized reg reset is seen or the synchronized request falls.
+The request may fall early only when the processor is itself reset, and the
+reg reset clears the request level, which rises again only after the reg
+half has left reset and has seen the acknowledge low. That takes at least
+three reg_clk cycles of reset and four more cycles, 140 ns, while an access
+started before the abandon ends within 13 core_clk cycles (108 ns). Without
+the flag no port would therefore behave differently.
 
 Packet pass-through
 -------------------
@@ -910,9 +978,12 @@ Sizes
    * - ten macros
      - 1.382 mm2
      - eight 512x32 and two 512x16
-   * - standard cells
+   * - standard cells, planned
      - 0.55 mm2
-     - 30,000 cells at about 18 um2, an estimate until the first synthesis
+     - 30,000 cells at about 18 um2, the estimate that set the outline
+   * - standard cells, measured
+     - 0.673 mm2
+     - 36,078 placed cells at 18.7 um2 on average, of which 7,279 buffers
    * - core area
      - 3.72 mm2
      - (1.382 + 0.55) / 0.52
@@ -932,8 +1003,15 @@ Sizes
      - 695 um
      - 1,574 - 879
 
-Outside the macros the core has 2.33 mm2, of which the estimated cells take
-about a quarter. Local density is therefore low, and the channels and bands
+The measured figures come from the routed layout of the final run after the
+ECO stage (the run table in the repository's runs folder names it).
+Synthesis gives 25,062 cells, of which 22,769 are logic, with ``VT_GROUPS``
+at 84. Scan insertion, the clock trees and timing repair bring the layout to
+36,078 cells, 44% more than synthesis and 20% more than the plan. The routed
+utilization is (1.382 + 0.673) / 3.702 = 55.5%, against the 52% planned.
+
+Outside the macros the core has 2.33 mm2, of which the placed cells take
+about 29%. Local density is therefore low, and the channels and bands
 have room for the capture flip-flops and the buffering of long wires. The
 outline is fixed from the first synthesis count and joins the limits at RTL
 freeze. Below about 0.42 mm2 of cells the core is narrower than a store row
@@ -1076,6 +1154,112 @@ reg_clk and scan_clk have no insertion or skew target. The reg_clk tree is
 local to the register port in the south band. In shift, scan_clk leaves each
 controller's output multiplexer into the core and pkt trees, so these trees
 carry it with the same skew.
+
+The controllers' pulse pairs are also simulated with routed delays. Each
+controller is cut out of the final netlist together with the logic behind it
+and the clock path to its deep leaf, which is the flip-flop with the latest
+clock arrival among those clocked through buffers only. The cut carries the
+full design's SDF entries, written by OpenSTA in capture mode from the final
+database and the corner's extracted SPEF. Icarus runs it on the kit's cell
+models with the late delays at the slow corner and the early delays at the
+fast corner. scan_en falls at 16 phases spread over one fast period, and also
+0.9 ns after a scan_clk fall and 0.7 ns before a scan_clk rise.
+
+Each pulse and the gap within the pair must lie within half the fast period
+plus or minus the summed rise and fall asymmetry of the probe's path in the
+SDF and 5 ps for rounding (31 to 115 ps in all). The pair must be one fast
+period apart to within 1 ps, because both pulses take the same arcs. No other
+pulse may occur, and no phase may be shorter than the min_pulse_width of the
+kit's Liberty, as the timer evaluates it at the pin's slew. At the controller output the largest value
+over every sink of the tree applies.
+
+.. list-table:: Pulse pairs with routed delays (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Probe
+     - High
+     - Low in pair
+     - Spacing
+     - Narrowest, shift to capture
+     - Narrowest, capture to shift
+     - Minimum pulse width, high and low
+   * - slow
+     - ``u_core_occ/u_out_mux/u_cell`` X
+     - 4.165
+     - 4.168
+     - 8.333
+     - 4.165
+     - 4.165
+     - 0.620, 0.537
+   * - slow
+     - ``u_es_hi_b/rd_data[9]`` CLK
+     - 4.188
+     - 4.145
+     - 8.333
+     - 4.188
+     - 4.188
+     - 0.146, 0.231
+   * - slow
+     - ``u_pkt_occ/u_out_mux/u_cell`` X
+     - 3.996
+     - 4.004
+     - 8.000
+     - 0.614
+     - 3.996
+     - 0.201, 0.286
+   * - slow
+     - ``u_pkt_reset_sync/stage2_q`` CLK
+     - 3.982
+     - 4.018
+     - 8.000
+     - 0.601
+     - 3.982
+     - 0.200, 0.286
+   * - fast
+     - ``u_core_occ/u_out_mux/u_cell`` X
+     - 4.165
+     - 4.168
+     - 8.333
+     - 4.165
+     - 4.165
+     - 0.368, 0.317
+   * - fast
+     - ``u_es_hi_b/rd_data[9]`` CLK
+     - 4.185
+     - 4.147
+     - 8.333
+     - 4.185
+     - 4.185
+     - 0.049, 0.082
+   * - fast
+     - ``u_pkt_occ/u_out_mux/u_cell`` X
+     - 3.998
+     - 4.002
+     - 8.000
+     - 3.998
+     - 3.998
+     - 0.079, 0.113
+   * - fast
+     - ``u_pkt_pipe/stage1_q[27]`` CLK
+     - 4.007
+     - 3.993
+     - 8.000
+     - 4.007
+     - 4.007
+     - 0.054, 0.086
+
+The figures come from ``make controller-sdf`` on the final database of the
+clean-checkout run of commit c0038c4 with the ECO stage of commit e5e139b.
+Every trigger gave exactly two fast pulses, on the fifth and sixth or the
+sixth and seventh fast edge after the fall. The one miss is the pkt
+controller at the slow corner. There scan_en reaches the select 2.232 ns
+after the pin, while scan_clk reaches the multiplexer 1.146 ns after the pin,
+so a fall of scan_en 0.7 ns before a scan_clk rise passes a 0.614 ns piece of
+that scan_clk pulse.
+For a clean handover scan_en must change at least 1.399 ns before a scan_clk
+rise at the pkt controller and 0.736 ns at the core controller (slow corner),
+and it may change at any time after a scan_clk fall.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
