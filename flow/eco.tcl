@@ -73,6 +73,71 @@ proc net_pins {} {
   return $pins
 }
 
+# Cells that repair did not add or resize stay where they are, so only the new and resized
+# cells move and the rest of the routing stays valid. The nets whose pins changed or moved lose
+# their wires, so that the router routes them again from their new guides. After repair they are
+# estimated again where legalization left them. After sizing they keep their extracted values,
+# on which the sizes were chosen, because estimate_parasitic_net crashed at that point in a trial.
+proc route_changes {masters pins_before label suffix estimate} {
+  global mode reports
+  set block [ord::get_db_block]
+  set added 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "$added cells added, [llength $locked] locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    if {$estimate} {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "$changed nets changed"
+  show_timing "$mode mode, $label"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$mode$suffix.rpt
+
+  # routing
+  set route_options [list -output_drc $reports/eco_$mode${suffix}_drc.rpt -verbose 1]
+  detailed_route {*}$route_options
+  set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+
+  # antennas
+  for {set round 0} {$round < 2 && [check_antennas -report_file $reports/eco_$mode${suffix}_antennas_$round.rpt]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $reports/eco_$mode${suffix}_antennas.rpt
+  global_connect
+}
+
 open_stage $stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -117,74 +182,91 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent 30 -max_utilization 80
 } else {
+  # The placement estimate of a net that the ECO buffers falls well short of its routed load (one
+  # sg13g2_buf_1 drove 580 um and 0.25 pF once routed), so electrical repair here uses buf_4 and
+  # buf_8 only. The delay cells and buf_16 are set aside as well, because without the small
+  # buffers repair takes sg13g2_dlygate4sd3_1 as its weakest buffer and buf_16 for long wires.
+  set set_aside [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_16 */sg13g2_dlygate*}]
+  set_dont_use $set_aside
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_use $set_aside
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent 30 -max_utilization 80
 }
 
-# legalize
-# Cells that repair did not add or resize stay where they are, so only the new and resized
-# cells move and the rest of the routing stays valid.
-set added 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "$added cells added, [llength $locked] locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The nets whose pins changed or moved are estimated again where legalization left them, and
-# their wires are removed, so that the router routes them again from their new guides.
-set pins_after [net_pins]
-set changed 0
-dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
-  }
-  est::estimate_parasitic_net [get_nets $name]
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "$changed nets changed"
-show_timing "$mode mode, legalized, changed nets estimated"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_$mode.rpt
-
-# routing
-set route_options [list -output_drc $reports/eco_${mode}_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# antennas
-for {set round 0} {$round < 2 && [check_antennas -report_file $reports/eco_${mode}_antennas_$round.rpt]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/eco_${mode}_antennas.rpt
-global_connect
-
+route_changes $masters $pins_before "legalized, changed nets estimated" "" 1
 save_stage 5_3_eco
-
-# timing after the change
 read_extraction 5_3_eco
 show_timing "$mode mode, 5_3_eco after repair"
+if {$mode eq "shift"} {
+  exit
+}
+
+# sizing on extracted wires
+# The buffers that the ECO added are sized again against the extraction of their routed nets.
+# A buffer on a path within the sizing slack takes the size that gives the best setup slack
+# through itself and through the driver of its input, provided hold through it keeps its margin.
+# Sizes are tried in place first and applied after, so the routing changes only when one helps.
+proc through_slack {pins} {
+  set slack 1e30
+  foreach pin $pins {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+set eco_sizing_slack 0.5
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] || $master ni $sizes} {
+    continue
+  }
+  set output [get_pins $name/X]
+  set slack [get_property $output slack_max]
+  if {$slack >= $eco_sizing_slack} {
+    continue
+  }
+  set pins [concat [list $output] \
+    [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]]
+  set hold_floor [expr {min([get_property $output slack_min], $eco_hold_margin)}]
+  set best $master
+  set best_slack [through_slack $pins]
+  foreach size [lrange $sizes [lsearch $sizes $master]+1 end] {
+    replace_cell $name $size
+    set trial [through_slack $pins]
+    if {[get_property $output slack_min] >= $hold_floor && $trial > $best_slack + 0.005} {
+      set best $size
+      set best_slack $trial
+    }
+  }
+  replace_cell $name $master
+  if {$best ne $master} {
+    puts [format "%s %s -> %s, slack %.3f -> %.3f ns" $name $master $best $slack $best_slack]
+    dict set resized $name $best
+  }
+}
+puts "[dict size $resized] buffers resized"
+if {![dict size $resized]} {
+  exit
+}
+
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+global_route -start_incremental
+dict for {name size} $resized {
+  replace_cell $name $size
+}
+route_changes $masters $pins_before "sized, changed nets as extracted" _sized 0
+save_stage 5_3_eco
+
+# timing after sizing
+read_extraction 5_3_eco
+show_timing "$mode mode, 5_3_eco after sizing"
