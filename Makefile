@@ -182,7 +182,7 @@ check-routed: $(FINAL)
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FINAL) flow/settings.tcl \
 		| tee $(FLOW_DIR)/reports/check_routed.rpt
 
-own-checks: clock-report clock-paths check-routed
+own-checks: clock-report clock-paths check-routed fast-clocking buffer-breakdown
 
 # Each bad case is the final layout with one fault put in by a script under tests/cases, and
 # must fail for its own reason.
@@ -204,23 +204,28 @@ check-routed-bad: $(FINAL)
 		> $(FLOW_DIR)/reports/routed_pin_edge.log 2>&1 || true
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
-own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad
+own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad
 
 # sign-off
-# The whole run of the command, then the project's own checks and netlist simulations with
-# their bad cases, all on the final layout. Every part runs, and the target fails afterwards
-# if any part failed. The command writes to a folder of its own, so that the short runs of
-# continuous integration can go on beside it.
+# The whole run of the command, then the project's own checks, netlist simulations and the
+# hand-off views with their bad cases, all on the final layout. The project's part runs beside
+# the command, one target at a time so that no two makes judge the stamps at once. Every part
+# runs, and the target fails afterwards if any part failed. The command writes to a folder of
+# its own, so that the short runs of continuous integration can go on beside it.
 SIGNOFF_OUT := build/signoff/khamsin_vtx.$(notdir $(FLOW_DIR))
 SIGNOFF_ARGS ?=
 signoff: route gds
 	status=0; \
-	signoff run signoff/khamsin_vtx.toml -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
-		| tee $(FLOW_DIR)/logs/signoff.log || status=1; \
+	signoff run signoff/khamsin_vtx.toml -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) -j $(THREADS) \
+		$(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-bad || status=1; \
 	mkdir -p $(VERIF_DIR); \
 	$(MAKE) --no-print-directory -k netlist-sims netlist-sims-bad VERIF_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory -k controller-sdf controller-sdf-bad || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-bad || status=1; \
+	wait $$command || status=1; \
+	cat $(FLOW_DIR)/logs/signoff.log; \
 	exit $$status
 
 # picture of the routed layout

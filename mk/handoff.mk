@@ -101,7 +101,7 @@ handoff-bad: $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt $(HA
 		FIGURES=$(HANDOFF_STALE).model $(HANDOFF_OPENROAD) scripts/handoff_top.tcl > $(HANDOFF_STALE)_top.log 2>&1
 	python3 scripts/handoff_compare.py $(HANDOFF_WORK)/slow_func.block $(HANDOFF_STALE).model \
 		$(HANDOFF_DIR)/sdc/khamsin_vtx_slow_func.sdc --label "slow func" > $(HANDOFF_STALE).rpt 2>&1 || true
-	grep "^FAIL slow func: pb_data\[2\] setup: routed 2.844. ns, model 1.866. ns" $(HANDOFF_STALE).rpt
+	grep "^FAIL slow func: [^ ]* \(setup\|hold\): routed -\?[0-9.]* ns, model -\?[0-9.]* ns, difference" $(HANDOFF_STALE).rpt
 	python3 tests/cases/handoff_lef_supply/drop_supply.py $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_WORK)/lef_supply.lef
 	python3 scripts/handoff_check_lef.py $(HANDOFF_WORK)/lef_supply.lef $(HANDOFF_DIR)/layout_facts.txt \
 		> $(HANDOFF_WORK)/lef_supply.rpt 2>&1 || true

@@ -21,14 +21,15 @@ check() {
 }
 
 # The function checks and the unit benches run beside synthesis and placement, which take eight
-# threads, so that the three lanes together stay within the machine's cores.
+# threads, so that the three lanes together stay within the machine's cores. The checks of the
+# placed design run one at a time, because each make judges the stage stamps.
 rm -f build/ci/*.result
 check unit_benches scripts/run_unit_tests.sh &
 check signoff_function make rtl-checks CHECK_JOBS=6 &
 check placement make place
-check signoff_early make early &
-check floorplan make check-floorplan &
-check floorplan_bad_cases make check-floorplan-bad &
+check signoff_early make early
+check floorplan make check-floorplan
+check floorplan_bad_cases make check-floorplan-bad
 wait
 
 passed=0
