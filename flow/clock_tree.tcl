@@ -500,13 +500,11 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock pins ahead of the capture leaves
-# Both clock pins of a macro join the net that drives the leaf of one of its capture flops, one
-# buffer ahead of the leaves, so the macro clocks before its capture flops and the launch flops
-# of its write port around it. That gives the read path the buffer's delay and takes it off the
-# hold that the write data and address need at the fast corner. Among the capture leaves whose
-# driving net has room for two more pins, the one that arrives first once its distance from the
-# clock pins is counted is chosen.
+# SRAM clock pins on the capture leaves
+# Both clock pins of a macro join the capture leaf that is earliest once its distance from the
+# clock pins is counted, so the macro never clocks after its capture flops. The leaf's driver
+# moves to just outside the keep-out in front of the clock pins, so that they come first on
+# their own leaf net.
 set sram_distance_weight 0.2e-3
 foreach macro $srams {
   set flops [capture_flops $macro]
@@ -518,28 +516,29 @@ foreach macro $srams {
   set pin_y [expr {double($pin_y) / $dbu}]
   set chosen ""
   foreach flop $flops {
-    set leaf_driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-    if {![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
-      continue
-    }
-    set net [[$leaf_driver findITerm A] getNet]
+    set net [[$flop findITerm CLK] getNet]
     if {[llength [loads_of $net]] > $fanout_limit - 2} {
       continue
     }
-    set driver [driver_of $net]
-    set reach [distance [$driver getInst] $pin_x $pin_y]
-    set score [expr {[arrival $driver core_clk] + $sram_distance_weight * $reach}]
+    set reach [distance [[driver_of $net] getInst] $pin_x $pin_y]
+    set score [expr {[arrival [$flop findITerm CLK] core_clk] + $sram_distance_weight * $reach}]
     if {$chosen eq "" || $score < $best_score} {
       set chosen $net
       set best_score $score
     }
   }
   if {$chosen eq ""} {
-    error "[$macro getName]: no net ahead of a capture leaf has room for the clock pins"
+    error "[$macro getName]: no capture leaf has room for the clock pins"
   }
   foreach pin {A_CLK B_CLK} {
     [$macro findITerm $pin] connect $chosen
   }
+  set driver [[driver_of $chosen] getInst]
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set offset [expr {2 * $macro_halo}]
+  set y [expr {$pin_y > $middle ? $pin_y + $offset : $pin_y - $offset}]
+  $driver setLocation [microns $pin_x] [microns $y]
   puts [format "%s: clock pins on %s, %d capture flops" [$macro getName] [$chosen getName] [llength $flops]]
 }
 estimate_parasitics -placement
