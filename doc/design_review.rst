@@ -124,10 +124,10 @@ as committed with this table.
        paths, so an SRAM clock pin 0.7 ns after its capture flip-flops met
        the skew target and failed setup.
      - low
-     - Both clock pins of each SRAM hang on the net that drives the leaf of
-       one of its capture flip-flops, one buffer ahead of the leaves, and
-       every capture flip-flop on another leaf is held 0.04 ns after the
-       pins at the tree.
+     - Both clock pins of each SRAM hang on the leaf net of one of its
+       capture flip-flops, next to the leaf driver. At the tree every
+       capture flip-flop on another leaf is held 0.04 ns after the pins, and
+       one on the same leaf no earlier than them.
      - clock report of each SRAM clock pin against its capture flip-flops
        in every mode, run by ``make signoff`` on the final layout
        (runs/signoff_release.rst)

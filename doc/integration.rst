@@ -470,11 +470,16 @@ placed database of the final run.
      - a launch and capture pulse pair of core_clk and of pkt_clk, and the
        tester's scan_clk pulses on the reg side
 
-``test_mode`` is static within a mode. ``scan_en``, ``scan_in`` and
-``scan_out`` are timed against scan_clk with 16 ns of external delay in and
-out. ``scan_en`` may change only while scan_clk is low, because each
-controller changes its output over at the edge of ``scan_en`` and relies on
-both of its clock inputs being low at that moment.
+``test_mode`` is static within a mode. ``scan_in`` and ``scan_out`` are
+timed against scan_clk with 16 ns of external delay in and out. ``scan_en``
+is held constant by case analysis in each mode, so no timing run covers its
+edges. It may change only while scan_clk is low, from 1 ns after the fall of
+scan_clk to 2 ns before its next rise, because each controller changes its
+output over at the edge of ``scan_en`` and relies on both of its clock
+inputs being low at that moment. With routed delays at the slow corner,
+``scan_en`` reaches the pkt controller's output stage 1.4 ns after
+scan_clk does, and a change 0.7 ns before the rise let a 0.6 ns pulse
+through.
 
 The fall of ``scan_en`` triggers the capture. Each controller synchronizes
 the fall into its fast clock and then opens its clock gate for exactly two
@@ -483,9 +488,13 @@ rate and no other pulse. The pulses are the fifth and sixth rising edges of
 the fast clock after the fall, or the sixth and seventh if the synchronizer
 resolves late. core_clk and pkt_clk must therefore run throughout capture,
 and ``scan_en`` must stay low for at least eight cycles of each fast clock
-(66.7 ns on core_clk), which two scan_clk periods cover. A netlist
-simulation of each controller (``make controller-pulses``) checks the two
-pulses and the absence of a runt pulse at the shift handover.
+(66.7 ns on core_clk), which two scan_clk periods cover. Two netlist
+simulations of each controller check the two pulses and the absence of a
+runt pulse at both handovers: ``make controller-pulses`` with unit delays,
+and ``make controller-sdf`` with the routed delays of the slow and the fast
+corner, at 18 phases of ``scan_en`` against the fast clock. The
+specification's clocking section gives the pulse widths that the second
+one measured.
 
 Power
 -----
@@ -506,10 +515,12 @@ straps must be budgeted on top.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views into ``build/handoff/``. They are
-the LEF abstract, a Liberty model for each corner and mode, the SPEF of
-each corner and the SDC of each mode. The chip also receives the GDS and
-the scan-inserted netlist of the final stage.
+``make handoff`` builds the hand-off views into ``build/handoff/`` from the
+final database. They are the GDS, the scan-inserted netlist with and
+without supply pins, the LEF abstract, a Liberty model for each corner
+(slow, typical, fast) and mode, the SPEF of each corner and an SDC for each
+corner and mode. The GDS holds the filler cells of the rows and no metal or
+active fill, which the chip's own fill step adds.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +535,9 @@ the scan-inserted netlist of the final stage.
        mode
    * - SPEF, per corner
      - timing of the flat netlist in the chip's sign-off at that corner
-   * - SDC, per mode
-     - the block's clocks, port budgets and timing exceptions in that mode
+   * - SDC, per corner and mode
+     - the block's clocks on its ports, the port budgets, the case analysis
+       of the mode and the timing exceptions with their reasons
 
 The chip must time the block in each of its three modes with the matching
 views, and set ``test_mode`` and ``scan_en`` as the mode table above gives.
@@ -535,6 +547,28 @@ pkt_clk and scan_clk. The SDC of each mode gives the external delays
 against the clock that the block's port registers receive in that mode, and
 each of its timing exceptions carries its reason. The Liberty models and
 the SPEF at the fast corner serve the hold checks.
+
+The project's SDC counts each port budget from the mean clock arrival at
+the block's registers. The hand-off SDC states the same budgets as plain
+numbers on the block's clock ports, with that corner's mean arrival added to
+an input budget and taken from an output budget, so there is one SDC per
+corner and mode. It sets no driving cell, because the timing model would
+otherwise count the clock port's driver into every arc.
+
+``make handoff`` checks each Liberty model against the routed design. A
+timing session with the block as a macro (its LEF and Liberty) and the same
+SDC gives the setup and hold slack of every port, and these must agree with
+the routed design's own figures within 2 ps on inputs and 35 ps on outputs.
+An output keeps one delay table per edge, fitted to the late path, so the
+model's output hold is optimistic by up to 27 ps at the slow corner and 9 ps
+at the fast one, which the 50 ps hold uncertainty of the specification
+covers. The model holds nominal delays, since its writer sets the timing
+derates aside. The chip's own derate covers the clock-to-output arcs but not
+the input setup and hold arcs, where the 5% derate takes up to 0.26 ns
+(slow), 0.16 ns (typical) and 0.10 ns (fast) from a port's slack, and the
+chip must allow for it. The reset pins, and the scan ports in func and
+capture, are bounded by maximum delays that the model turns into checks
+against the clock pin, so they are not compared.
 
 Open items
 ----------

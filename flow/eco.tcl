@@ -138,6 +138,79 @@ proc route_changes {masters pins_before label suffix estimate} {
   global_connect
 }
 
+# SRAM clock pins against their capture flops
+# The tree places every capture flop at or after its macro's clock pins on estimated wires, but
+# extraction has put a flop on another leaf up to 0.032 ns ahead of them. A flop on another leaf
+# within the margin of the pins, or one on the pins' own leaf ahead of them, gets a buffer of its
+# own on its leaf, at the flop, which moves its clock about 0.1 ns later.
+set sram_margin 0.02
+
+proc clock_time {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$clock eq "core_clk" && $corner eq "slow" && $edge eq "rise"} {
+      return [expr {$time * 1e9}]
+    }
+  }
+  error "core_clk does not reach [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc capture_flops {macro} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          set inst [$sink getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match sg13g2_*df* $master] && [[$sink getMTerm] getName] eq "D"} {
+            lappend flops $inst
+          } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+              lappend next $output
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc early_capture_flops {} {
+  global sram_margin
+  sta::worst_slack_cmd max
+  set early {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set pin_time [tcl::mathfunc::max [clock_time [$macro findITerm A_CLK]] [clock_time [$macro findITerm B_CLK]]]
+    set own_leaf [[$macro findITerm A_CLK] getNet]
+    foreach flop [capture_flops $macro] {
+      set clock [$flop findITerm CLK]
+      set time [clock_time $clock]
+      if {$time < $pin_time + ([$clock getNet] eq $own_leaf ? 0 : $sram_margin)} {
+        puts [format "%s: capture flop %s at %+.3f ns from the clock pins" [$macro getName] [$flop getName] \
+          [expr {$time - $pin_time}]]
+        lappend early $flop
+      }
+    }
+  }
+  return $early
+}
+
 open_stage $stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -155,7 +228,9 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # timing as routed
 read_extraction $stage
 lassign [show_timing "$mode mode, $stage as routed"] setup hold electrical
-set misses [expr {$mode eq "shift" ? $hold : $setup + $hold + $electrical}]
+set early [expr {$mode eq "shift" ? {} : [early_capture_flops]}]
+puts "capture flops early against their SRAM: [llength $early]"
+set misses [expr {$mode eq "shift" ? $hold : $setup + $hold + $electrical + [llength $early]}]
 if {!$misses} {
   puts "$mode mode: nothing misses, the database is saved unchanged"
   save_stage 5_3_eco
@@ -182,6 +257,22 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent 30 -max_utilization 80
 } else {
+  set index 0
+  foreach flop $early {
+    set clock [$flop findITerm CLK]
+    set leaf [$clock getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_capture_delay_$index]
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf
+    set net [odb::dbNet_create $block eco_capture_delay_${index}_out]
+    $net setSigType CLOCK
+    $clock disconnect
+    $clock connect $net
+    [$buffer findITerm X] connect $net
+    incr index
+  }
+
   # The placement estimate of a net that the ECO buffers falls well short of its routed load (one
   # sg13g2_buf_1 drove 580 um and 0.25 pF once routed), so electrical repair here uses buf_4 and
   # buf_8 only. The delay cells and buf_16 are set aside as well, because without the small
@@ -199,6 +290,9 @@ route_changes $masters $pins_before "legalized, changed nets estimated" "" 1
 save_stage 5_3_eco
 read_extraction 5_3_eco
 show_timing "$mode mode, 5_3_eco after repair"
+if {$mode ne "shift"} {
+  puts "capture flops early against their SRAM after repair: [llength [early_capture_flops]]"
+}
 if {$mode eq "shift"} {
   exit
 }
