@@ -33,9 +33,11 @@ $(HANDOFF_RESULTS)/6_final_slow.spef $(HANDOFF_RESULTS)/6_final_fast.spef: $(HAN
 	test -s $@
 
 $(HANDOFF_DIR)/khamsin_vtx_%.spef: $(HANDOFF_RESULTS)/6_final_%.spef
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/khamsin_vtx.gds: $(HANDOFF_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/fill.rpt: $(HANDOFF_DIR)/khamsin_vtx.gds scripts/handoff_gds.py
