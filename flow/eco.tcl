@@ -344,23 +344,49 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 puts "[dict size $resized] buffers resized"
-if {![dict size $resized]} {
-  exit
+if {[dict size $resized]} {
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  dict for {name size} $resized {
+    replace_cell $name $size
+  }
+  route_changes $masters $pins_before "sized, changed nets as extracted" _sized 0
+  save_stage 5_3_eco
+
+  # timing after sizing
+  read_extraction 5_3_eco
+  show_timing "$mode mode, 5_3_eco after sizing"
 }
 
-remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# electrical repair on extracted wires
+# A net that repair split on estimates can still load its driver over the limit once routed (a
+# capture flop drove 0.330 pF against 0.300 pF). Slew and capacitance are repaired again on the
+# extraction, for at most two rounds. Fanout is left out of the count, because the timer counts
+# antenna diodes as loads.
+for {set round 0} {$round < 2} {incr round} {
+  set misses [expr {[violations -max_slew] + [violations -max_capacitance]}]
+  puts "slew and capacitance misses on extracted wires, round $round: $misses"
+  if {!$misses} {
+    break
+  }
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  set_dont_use $set_aside
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_use $set_aside
+  route_changes $masters $pins_before "electrical round $round, changed nets as extracted" _electrical_$round 0
+  save_stage 5_3_eco
+  read_extraction 5_3_eco
+  show_timing "$mode mode, 5_3_eco after electrical round $round"
 }
-set pins_before [net_pins]
-global_route -start_incremental
-dict for {name size} $resized {
-  replace_cell $name $size
-}
-route_changes $masters $pins_before "sized, changed nets as extracted" _sized 0
-save_stage 5_3_eco
-
-# timing after sizing
-read_extraction 5_3_eco
-show_timing "$mode mode, 5_3_eco after sizing"
