@@ -2,17 +2,16 @@ Khamsin-VTX integration
 =======================
 
 Khamsin-VTX is delivered as one flat hard block, ``khamsin_vtx``, with a die
-of 2374.56 x 1595.16 um in IHP SG13G2. It has ten two-port SRAMs, three
+of 2376.48 x 1595.16 um in IHP SG13G2. It has ten two-port SRAMs, three
 functional clocks (core_clk, pkt_clk, reg_clk), the test clock scan_clk and
 the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Figures in this manual come from the final run of the block, which is a clean
-checkout of commit c0038c4 built through detailed routing, the ECO stage of
-commit e5e139b on that routed database, and the final stage after it
-(``6_final.odb`` with its slow and fast SPEF). The block is not signed off.
-The open items are listed at the end.
+Figures in this manual come from the run of commit 673cb5a, which took a
+clean checkout from synthesis through the ECO stage to GDS with ``make
+signoff`` (``6_final.odb`` with its slow and fast SPEF). The block is not
+signed off. The open items are listed at the end.
 
 Outline and layers
 ------------------
@@ -23,7 +22,7 @@ Outline and layers
    * - Item
      - Value
    * - die
-     - 2374.56 x 1595.16 um
+     - 2376.48 x 1595.16 um
    * - core
      - 2354.40 x 1572.48 um, about 10 um inside the die on every side
    * - signal layers inside the block
@@ -32,7 +31,7 @@ Outline and layers
      - Metal2 on the north and south edges, Metal3 on the west and east
        edges
    * - supply pins
-     - VDD and VSS, 39 straps each on TopMetal1
+     - VDD on 40 straps and VSS on 39 straps of TopMetal1
    * - free for the chip
      - TopMetal2 over the whole block
 
@@ -66,57 +65,57 @@ database by ``scripts/pin_table.tcl`` (``make pin-table``).
      - ``pa_c1j1v1``
      - 1
      - Metal2
-     - 1166.88
-     - 1166.88
+     - 1167.84
+     - 1167.84
      -
    * - north
      - ``pa_data``
      - 8
      - Metal2
-     - 1167.84
-     - 1176.48
+     - 1168.80
+     - 1177.44
      - mixed
    * - north
      - ``pa_pl``
      - 1
      - Metal2
-     - 1168.80
-     - 1168.80
+     - 1169.76
+     - 1169.76
      -
    * - north
      - ``pa_en``
      - 1
      - Metal2
-     - 1172.64
-     - 1172.64
+     - 1173.60
+     - 1173.60
      -
    * - north
      - ``add_data``
      - 8
      - Metal2
-     - 1197.60
-     - 1204.32
+     - 1198.56
+     - 1205.28
      - bit 0 west
    * - north
      - ``add_en``
      - 1
      - Metal2
-     - 1205.28
-     - 1205.28
+     - 1206.24
+     - 1206.24
      -
    * - north
      - ``add_pl``
      - 1
      - Metal2
-     - 1206.24
-     - 1206.24
+     - 1207.20
+     - 1207.20
      -
    * - north
      - ``add_c1j1v1``
      - 1
      - Metal2
-     - 1207.20
-     - 1207.20
+     - 1208.16
+     - 1208.16
      -
    * - east
      - ``pkt_out``
@@ -129,141 +128,141 @@ database by ``scripts/pin_table.tcl`` (``make pin-table``).
      - ``pb_c1j1v1``
      - 1
      - Metal2
-     - 1157.28
-     - 1157.28
+     - 1158.24
+     - 1158.24
      -
    * - south
      - ``pb_pl``
      - 1
      - Metal2
-     - 1158.24
-     - 1158.24
+     - 1159.20
+     - 1159.20
      -
    * - south
      - ``pb_en``
      - 1
      - Metal2
-     - 1159.20
-     - 1159.20
+     - 1160.16
+     - 1160.16
      -
    * - south
      - ``pb_data``
      - 8
      - Metal2
-     - 1160.16
-     - 1166.88
+     - 1161.12
+     - 1167.84
      - bit 0 east
    * - south
      - ``scan_out``
      - 8
      - Metal2
-     - 1460.64
-     - 1467.36
+     - 1461.60
+     - 1468.32
      - mixed
    * - south
      - ``scan_in``
      - 8
      - Metal2
-     - 1468.32
-     - 1475.04
+     - 1469.28
+     - 1476.00
      - bit 0 west
    * - south
      - ``scan_clk``
      - 1
      - Metal2
-     - 1565.28
-     - 1565.28
+     - 1566.24
+     - 1566.24
      -
    * - south
      - ``scan_en``
      - 1
      - Metal2
-     - 1566.24
-     - 1566.24
+     - 1567.20
+     - 1567.20
      -
    * - south
      - ``core_rst_n``
      - 1
      - Metal2
-     - 1567.20
-     - 1567.20
+     - 1568.16
+     - 1568.16
      -
    * - south
      - ``test_mode``
      - 1
      - Metal2
-     - 1568.16
-     - 1568.16
+     - 1569.12
+     - 1569.12
      -
    * - south
      - ``core_clk``
      - 1
      - Metal2
-     - 1569.12
-     - 1569.12
+     - 1570.08
+     - 1570.08
      -
    * - south
      - ``cpu_rdata``
      - 32
      - Metal2
-     - 1600.80
-     - 1676.64
+     - 1601.76
+     - 1677.60
      - mixed
    * - south
      - ``cpu_wdata``
      - 32
      - Metal2
-     - 1601.76
-     - 1675.68
+     - 1602.72
+     - 1676.64
      - mixed
    * - south
      - ``reg_clk``
      - 1
      - Metal2
-     - 1602.72
-     - 1602.72
+     - 1603.68
+     - 1603.68
      -
    * - south
      - ``cpu_addr``
      - 12
      - Metal2
-     - 1610.40
-     - 1665.12
+     - 1611.36
+     - 1666.08
      - mixed
    * - south
      - ``cpu_we``
      - 1
      - Metal2
-     - 1638.24
-     - 1638.24
+     - 1639.20
+     - 1639.20
      -
    * - south
      - ``cpu_int``
      - 1
      - Metal2
-     - 1666.08
-     - 1666.08
+     - 1667.04
+     - 1667.04
      -
    * - south
      - ``reg_rst_n``
      - 1
      - Metal2
-     - 1672.80
-     - 1672.80
+     - 1673.76
+     - 1673.76
      -
    * - south
      - ``cpu_req``
      - 1
      - Metal2
-     - 1677.60
-     - 1677.60
+     - 1678.56
+     - 1678.56
      -
    * - south
      - ``cpu_ack``
      - 1
      - Metal2
-     - 1678.56
-     - 1678.56
+     - 1679.52
+     - 1679.52
      -
    * - west
      - ``pkt_rst_n``
@@ -286,6 +285,9 @@ database by ``scripts/pin_table.tcl`` (``make pin-table``).
      - 829.50
      - 889.14
      - bit 0 north
+
+Supply VDD: 40 shapes on TopMetal1
+Supply VSS: 39 shapes on TopMetal1
 
 Clocks
 ------
@@ -346,34 +348,34 @@ pkt_clk at the slow corner. The table is printed by
      - Latest (ns)
    * - core_clk
      - slow
-     - 2.207
-     - 2.460
-     - 2.906
+     - 2.259
+     - 2.532
+     - 2.977
    * - core_clk
      - fast
-     - 0.963
-     - 1.082
-     - 1.306
+     - 0.971
+     - 1.105
+     - 1.325
    * - pkt_clk
      - slow
-     - 1.639
-     - 1.696
-     - 1.926
+     - 1.674
+     - 1.743
+     - 2.007
    * - pkt_clk
      - fast
-     - 0.655
-     - 0.697
-     - 0.803
-   * - reg_clk
-     - slow
-     - 0.742
-     - 0.795
+     - 0.664
+     - 0.718
      - 0.847
    * - reg_clk
+     - slow
+     - 0.743
+     - 0.797
+     - 0.848
+   * - reg_clk
      - fast
-     - 0.318
-     - 0.349
-     - 0.381
+     - 0.310
+     - 0.342
+     - 0.371
 
 In capture the core and pkt trees carry the same paths as in functional
 mode. In shift scan_clk leaves each controller into its tree, so it arrives
@@ -573,47 +575,48 @@ against the clock pin, so they are not compared.
 Open items
 ----------
 
-The block is not signed off, because no whole run of the sign-off command
-has yet given SIGNOFF PASS. The following items are open or known.
+The block is not signed off. In the run of commit 673cb5a the sign-off
+command failed on one capacitance pin (``u_stat_a/rd_data[4]``, 329.7 fF
+against 300 fF), which the ECO stage of commit 76a13e2 clears on a copy of
+the same routed database, and a whole run of that commit is still to be
+made. The following items are open or known.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - clock pins of ``u_stat_a/u_mem``
-     - They arrive 0.023 ns after the earliest of their 16 capture
-       flip-flops at the slow corner in every mode, where none after is
-       required. It is listed as pending.
-   * - whole sign-off run
-     - A run that gives SIGNOFF PASS with the current pending rows is still
-       to be made.
+   * - capacitance of ``u_stat_a/rd_data[4]``
+     - 329.7 fF against 300 fF at the slow corner in the run of commit
+       673cb5a, listed as pending. The ECO stage's second electrical round
+       clears it.
+   * - release run
+     - No run with the release bars has been made.
    * - surviving mutants
-     - Five mutants survive, each for a reason read from the design.
+     - Survivor 2 is equivalent at every port (argument in the
+       specification). Survivors 20 and 98 are open, each for a reason read
+       from the design.
    * - missing J1 marker
      - A frame without its J1 marker makes its V1 markers count as J1
        markers, so the STS-1 aligns to a wrong position until the next J1
        marker. The specification gives the J1 marker in every frame.
-   * - run times
-     - The bench runs take 69 to 101 s and the continuous-integration run
-       38 to 47 minutes on a loaded machine, over the 40 s and 20 minutes
-       aimed at.
-   * - register reads during bursts
-     - The queue depth rests on one register read per 16 cycles. No test
-       drives reads at that rate during a 648-cycle burst.
-   * - first V2 after mid-multiframe alignment
-     - An interpreter aligned in mid-multiframe decodes its first V2 with
-       whatever V1 information its context holds, which can delay the first
-       pointer's acceptance.
-   * - SRAM read data capture
-     - The SRAM wrappers capture read data on every edge without an enable,
-       which relies on the macro holding its output between reads.
+   * - alignment lost between V1 and V2
+     - If an STS-1 loses alignment in frame 0 after a tributary's V1 and
+       aligns again at the J1 of frame 1, that V2 is decoded with the V1
+       from before the loss. No test drives this case.
+   * - register read bound
+     - One read in 16 cycles cannot be reached through the register port,
+       whose handshake gives one in 35 core cycles. Reads at that rate run
+       during the add bursts without an underrun.
+   * - scan_en edges
+     - Static timing holds scan_en constant in every mode. The controller
+       simulation with routed delays covers its handover window.
    * - IR drop
-     - The drop is static, with ideal supplies at the 39 TopMetal1 pins of
-       each rail. The chip's grid drop comes on top.
-   * - ECO fanout count
-     - The ECO stage counts antenna diodes as loads where sign-off does not,
-       so it may repair a net that sign-off passes.
-   * - ECO database threads
-     - The final run's ECO database was made at four threads. ``make
-       signoff`` builds it at eight, which was not run to the end.
+     - The drop is static, with ideal supplies at the TopMetal1 pins of each
+       rail. The chip's grid drop comes on top.
+   * - timing model derates
+     - The Liberty models carry nominal delays. The chip top must derate the
+       input arcs itself, and the model's output hold is optimistic by up to
+       27 ps.
+   * - metal fill
+     - The GDS holds no metal or active fill.

@@ -1163,7 +1163,8 @@ full design's SDF entries, written by OpenSTA in capture mode from the final
 database and the corner's extracted SPEF. Icarus runs it on the kit's cell
 models with the late delays at the slow corner and the early delays at the
 fast corner. scan_en falls at 16 phases spread over one fast period, and also
-0.9 ns after a scan_clk fall and 0.7 ns before a scan_clk rise.
+at both ends of its window, 1 ns after a scan_clk fall and 2 ns before the
+next scan_clk rise.
 
 Each pulse and the gap within the pair must lie within half the fast period
 plus or minus the summed rise and fall asymmetry of the probe's path in the
@@ -1186,52 +1187,52 @@ over every sink of the tree applies.
      - Minimum pulse width, high and low
    * - slow
      - ``u_core_occ/u_out_mux/u_cell`` X
-     - 4.165
-     - 4.168
+     - 4.163
+     - 4.170
      - 8.333
-     - 4.165
-     - 4.165
-     - 0.620, 0.537
+     - 4.163
+     - 4.163
+     - 0.626, 0.545
    * - slow
-     - ``u_es_hi_b/rd_data[9]`` CLK
-     - 4.188
-     - 4.145
+     - ``u_gen/table_phase[0]`` CLK
+     - 4.191
+     - 4.142
      - 8.333
-     - 4.188
-     - 4.188
-     - 0.146, 0.231
+     - 4.191
+     - 4.191
+     - 0.151, 0.237
    * - slow
      - ``u_pkt_occ/u_out_mux/u_cell`` X
-     - 3.996
-     - 4.004
+     - 3.993
+     - 4.007
      - 8.000
-     - 0.614
-     - 3.996
-     - 0.201, 0.286
+     - 3.993
+     - 3.993
+     - 0.254, 0.334
    * - slow
-     - ``u_pkt_reset_sync/stage2_q`` CLK
-     - 3.982
-     - 4.018
+     - ``u_pkt_reset_sync/stage1_q`` CLK
+     - 3.977
+     - 4.023
      - 8.000
-     - 0.601
-     - 3.982
-     - 0.200, 0.286
+     - 3.977
+     - 3.977
+     - 0.254, 0.334
    * - fast
      - ``u_core_occ/u_out_mux/u_cell`` X
-     - 4.165
-     - 4.168
+     - 4.164
+     - 4.169
      - 8.333
-     - 4.165
-     - 4.165
-     - 0.368, 0.317
+     - 4.164
+     - 4.164
+     - 0.372, 0.320
    * - fast
-     - ``u_es_hi_b/rd_data[9]`` CLK
-     - 4.185
-     - 4.147
+     - ``u_es_lo_b/rd_data[31]`` CLK
+     - 4.191
+     - 4.142
      - 8.333
-     - 4.185
-     - 4.185
-     - 0.049, 0.082
+     - 4.191
+     - 4.191
+     - 0.049, 0.083
    * - fast
      - ``u_pkt_occ/u_out_mux/u_cell`` X
      - 3.998
@@ -1239,27 +1240,33 @@ over every sink of the tree applies.
      - 8.000
      - 3.998
      - 3.998
-     - 0.079, 0.113
+     - 0.115, 0.147
    * - fast
-     - ``u_pkt_pipe/stage1_q[27]`` CLK
-     - 4.007
-     - 3.993
+     - ``u_pkt_pipe/stage1_q[29]`` CLK
+     - 4.005
+     - 3.995
      - 8.000
-     - 4.007
-     - 4.007
-     - 0.054, 0.086
+     - 4.005
+     - 4.005
+     - 0.057, 0.090
 
-The figures come from ``make controller-sdf`` on the final database of the
-clean-checkout run of commit c0038c4 with the ECO stage of commit e5e139b.
-Every trigger gave exactly two fast pulses, on the fifth and sixth or the
-sixth and seventh fast edge after the fall. The one miss is the pkt
-controller at the slow corner. There scan_en reaches the select 2.232 ns
-after the pin, while scan_clk reaches the multiplexer 1.146 ns after the pin,
-so a fall of scan_en 0.7 ns before a scan_clk rise passes a 0.614 ns piece of
-that scan_clk pulse.
-For a clean handover scan_en must change at least 1.399 ns before a scan_clk
-rise at the pkt controller and 0.736 ns at the core controller (slow corner),
-and it may change at any time after a scan_clk fall.
+The table comes from ``make controller-sdf`` in the run of commit 673cb5a
+from a clean checkout (runs/signoff_release.rst). Every trigger gave
+exactly two fast pulses, on the fifth and sixth or the sixth and seventh
+fast edge after the fall of scan_en, and no other pulse.
+
+The window for scan_en comes from the first run of this simulation, on the
+final database of the clean-checkout run of commit c0038c4 with the ECO
+stage of commit e5e139b. There scan_en reached the pkt controller's select
+2.232 ns after its pin and scan_clk reached the multiplexer 1.146 ns after
+its pin, so a fall of scan_en 0.7 ns before a scan_clk rise passed a
+0.614 ns piece of that scan_clk pulse at the slow corner. A clean handover
+needed scan_en at least 1.399 ns before a scan_clk rise at the pkt
+controller and 0.736 ns at the core controller. The interface therefore
+requires 2 ns, and the simulation keeps a run at the old window as a case
+that must fail. In the run of commit 673cb5a scan_en reaches the pkt select
+2.418 ns after its pin and scan_clk the multiplexer 1.066 ns after its pin,
+and that case passed a 0.872 ns piece of scan_clk.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
