@@ -99,7 +99,7 @@ as committed with this table.
      - No macro is rotated. The connection and state memories sit in the
        store rows.
      - macro orientation in the floorplan check and signoff grid, passing;
-       signoff ir on the final layout (runs/signoff_eco.rst: 0.094%),
+       signoff ir on the final layout (runs/signoff_release.rst: 0.169%),
        passing
    * - R10
      - The rotated macros put 76 used and 146 tied pins into 40 um slots with

@@ -24,7 +24,7 @@ Outline and layers
    * - die
      - 2376.48 x 1595.16 um
    * - core
-     - 2354.40 x 1572.48 um, about 10 um inside the die on every side
+     - 2356.32 x 1572.48 um, about 10 um inside the die on every side
    * - signal layers inside the block
      - Metal1 to Metal5
    * - signal pins
@@ -501,7 +501,7 @@ one measured.
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps, 39 for VDD and 39 for
+The supply pins are the block's TopMetal1 straps, 40 for VDD and 39 for
 VSS. They run north to south over the whole core, 2.2 um wide, with one VDD
 and one VSS strap in every 60 um, and join the Metal5 straps and the Metal1
 rails below. The chip's grid must connect to every strap from TopMetal2.
@@ -510,8 +510,8 @@ the block needs one supply pair only.
 
 The specification holds the static IR drop of each rail to 3%. This is the
 block's share only. It is measured from the TopMetal1 pins with the supply
-taken as ideal there, and the drop in the chip's grid above adds to it. The final run gives 0.094% (1.13 mV) at the workload's power of
-81.96 mW at the typical corner. The chip's own drop down to the TopMetal1
+taken as ideal there, and the drop in the chip's grid above adds to it. The run of commit 673cb5a gives 0.169% (2.03 mV) at the workload's power
+of 82.98 mW at the typical corner. The chip's own drop down to the TopMetal1
 straps must be budgeted on top.
 
 Hand-off views

@@ -982,8 +982,8 @@ Sizes
      - 0.55 mm2
      - 30,000 cells at about 18 um2, the estimate that set the outline
    * - standard cells, measured
-     - 0.673 mm2
-     - 36,078 placed cells at 18.7 um2 on average, of which 7,279 buffers
+     - 0.681 mm2
+     - 36,545 placed cells at 18.6 um2 on average
    * - core area
      - 3.72 mm2
      - (1.382 + 0.55) / 0.52
@@ -1003,12 +1003,12 @@ Sizes
      - 695 um
      - 1,574 - 879
 
-The measured figures come from the routed layout of the final run after the
-ECO stage (the run table in the repository's runs folder names it).
-Synthesis gives 25,062 cells, of which 22,769 are logic, with ``VT_GROUPS``
-at 84. Scan insertion, the clock trees and timing repair bring the layout to
-36,078 cells, 44% more than synthesis and 20% more than the plan. The routed
-utilization is (1.382 + 0.673) / 3.702 = 55.5%, against the 52% planned.
+The measured figures come from the routed layout of the run of commit
+673cb5a from a clean checkout. Synthesis gives 25,357 cells, of which 23,052
+are logic, with ``VT_GROUPS`` at 84. Scan insertion, the clock trees and
+timing repair bring the layout to 36,545 cells, 44% more than synthesis and
+22% more than the plan. The routed utilization is (1.382 + 0.681) / 3.705 =
+55.7%, against the 52% planned.
 
 Outside the macros the core has 2.33 mm2, of which the placed cells take
 about 29%. Local density is therefore low, and the channels and bands

@@ -100,6 +100,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 673,193 um2, 55.5%
+   * - `Release candidate from a clean checkout <signoff_release.rst>`_ (commit 673cb5a)
+     - GDS after the ECO stage, whole sign-off with ``--record``
+     - +0.441 ns
+     - +1.904 ns
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 680,861 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
