@@ -1,27 +1,32 @@
 `timescale 1ns/1ps
 
-module vtx_sram_512x32_tb;
+module vtx_sram_check #(parameter int WIDTH = 32);
 
   logic        clk = 1'b0;
   logic        wr_en = 1'b0;
   logic [8:0]  wr_addr = '0;
-  logic [31:0] wr_data = '0;
-  logic [31:0] wr_mask = '0;
+  logic [WIDTH-1:0] wr_data = '0;
+  logic [WIDTH-1:0] wr_mask = '0;
   logic        rd_en = 1'b0;
   logic [8:0]  rd_addr = '0;
-  logic [31:0] rd_data;
-  logic [31:0] model [512];
+  logic [WIDTH-1:0] rd_data;
+  logic [WIDTH-1:0] model [512];
   int          errors = 0;
+  logic        done = 1'b0;
 
-  vtx_sram_512x32 dut (.*);
+  if (WIDTH == 32) begin : wide
+    vtx_sram_512x32 dut (.*);
+  end else begin : narrow
+    vtx_sram_512x16 dut (.*);
+  end
 
   always #4.1665 clk = ~clk;
 
-  function automatic logic [31:0] pattern(input int address);
-    return 32'h9E37_79B9 * (address + 1) ^ 32'h5A5A_0F0F;
+  function automatic logic [WIDTH-1:0] pattern(input int address);
+    return WIDTH'(32'h9E37_79B9 * (address + 1) ^ 32'h5A5A_0F0F);
   endfunction
 
-  task automatic write_word(input int address, input logic [31:0] data, input logic [31:0] mask);
+  task automatic write_word(input int address, input logic [WIDTH-1:0] data, input logic [WIDTH-1:0] mask);
     @(negedge clk);
     wr_en = 1'b1;
     wr_addr = address[8:0];
@@ -34,7 +39,7 @@ module vtx_sram_512x32_tb;
 
   // a read set up before edge t must show its word right after edge t+1 and hold it
   task automatic read_word(input int address);
-    logic [31:0] previous_data;
+    logic [WIDTH-1:0] previous_data;
     @(negedge clk);
     rd_en = 1'b1;
     rd_addr = address[8:0];
@@ -74,10 +79,10 @@ module vtx_sram_512x32_tb;
     read_word(511);
 
     // masked writes
-    write_word(5, 32'h0000_0000, 32'h0000_FF00);
-    write_word(5, 32'hFFFF_FFFF, 32'hF000_0001);
+    write_word(5, '0, WIDTH'(32'h0000_FF00));
+    write_word(5, '1, WIDTH'(32'hF000_F001));
     read_word(5);
-    write_word(300, 32'h1234_5678, 32'h0000_0000);
+    write_word(300, WIDTH'(32'h1234_5678), '0);
     read_word(300);
 
     // back-to-back reads with a write to another address alongside
@@ -86,9 +91,9 @@ module vtx_sram_512x32_tb;
     rd_addr = 9'd10;
     wr_en = 1'b1;
     wr_addr = 9'd11;
-    wr_data = 32'hCAFE_F00D;
+    wr_data = WIDTH'(32'hCAFE_F00D);
     wr_mask = '1;
-    model[11] = 32'hCAFE_F00D;
+    model[11] = WIDTH'(32'hCAFE_F00D);
     @(negedge clk);
     rd_addr = 9'd11;
     wr_en = 1'b0;
@@ -98,10 +103,23 @@ module vtx_sram_512x32_tb;
     @(negedge clk);
     check(11, "back to back");
 
-    if (errors == 0) begin
+    done = 1'b1;
+  end
+
+endmodule
+
+module vtx_sram_tb;
+
+  vtx_sram_check #(.WIDTH(32)) wide ();
+  vtx_sram_check #(.WIDTH(16)) narrow ();
+
+  initial begin
+    wait (wide.done && narrow.done);
+    $display("512x32: %0d errors, 512x16: %0d errors", wide.errors, narrow.errors);
+    if (wide.errors + narrow.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors)", wide.errors + narrow.errors);
     end
     $finish;
   end
