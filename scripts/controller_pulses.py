@@ -117,24 +117,7 @@ def write_bench(path, netlist, probes, triggers, end):
                      f"$display(\"EDGE {index} X %.6f\", $realtime);")
     lines.append("")
 
-    lines.append("  // capture mode, shift with scan_en pulled low now and then")
-    lines.append("  initial begin")
-    lines.append("    test_mode = 1;")
-    lines.append("    scan_en = 1;")
-    lines.append(f"    #{RESET_RELEASE};")
-    lines.append("    core_rst_n = 1;")
-    lines.append("    pkt_rst_n = 1;")
-    lines.append("    reg_rst_n = 1;")
-    now = RESET_RELEASE
-    for fall, rise in triggers:
-        lines.append(f"    #{fall - now:.4f} scan_en = 0;")
-        lines.append(f"    #{rise - fall:.4f} scan_en = 1;")
-        now = rise
-    lines.append(f"    #{end - now:.4f};")
-    lines.append("    $display(\"FINISHED\");")
-    lines.append("    $finish;")
-    lines.append("  end")
-    lines.append("endmodule")
+    lines += sim.scan_en_stimulus(["core_rst_n", "pkt_rst_n", "reg_rst_n"], RESET_RELEASE, triggers, end)
     Path(path).write_text("\n".join(lines) + "\n")
 
 

@@ -338,22 +338,7 @@ def write_bench(path, sdf_path, ports, controller, probes, triggers, end):
     for index, (_, reference) in enumerate(probes):
         lines.append(f"  always @({reference}) $display(\"EDGE {index} %b %.6f\", {reference}, $realtime);")
     lines.append("")
-    lines.append("  // capture mode, shift with scan_en pulled low now and then")
-    lines.append("  initial begin")
-    lines.append("    test_mode = 1;")
-    lines.append("    scan_en = 1;")
-    lines.append(f"    #{RESET_RELEASE};")
-    lines.append(f"    {reset} = 1;")
-    now = RESET_RELEASE
-    for fall, rise in triggers:
-        lines.append(f"    #{fall - now:.4f} scan_en = 0;")
-        lines.append(f"    #{rise - fall:.4f} scan_en = 1;")
-        now = rise
-    lines.append(f"    #{end - now:.4f};")
-    lines.append("    $display(\"FINISHED\");")
-    lines.append("    $finish;")
-    lines.append("  end")
-    lines.append("endmodule")
+    lines += sim.scan_en_stimulus([reset], RESET_RELEASE, triggers, end)
     Path(path).write_text("\n".join(lines) + "\n")
 
 

@@ -228,3 +228,23 @@ def rewire(text, instance, pin, net):
     if count != 1:
         fail(f"{instance} has no pin {pin}")
     return text[:match.start(1)] + new + text[match.end(1):]
+
+
+def scan_en_stimulus(resets, release, triggers, end):
+    lines = ["  // capture mode, shift with scan_en pulled low now and then",
+             "  initial begin",
+             "    test_mode = 1;",
+             "    scan_en = 1;",
+             f"    #{release};"]
+    lines += [f"    {reset} = 1;" for reset in resets]
+    now = release
+    for fall, rise in triggers:
+        lines.append(f"    #{fall - now:.4f} scan_en = 0;")
+        lines.append(f"    #{rise - fall:.4f} scan_en = 1;")
+        now = rise
+    lines += [f"    #{end - now:.4f};",
+              "    $display(\"FINISHED\");",
+              "    $finish;",
+              "  end",
+              "endmodule"]
+    return lines
