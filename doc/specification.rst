@@ -630,15 +630,30 @@ an issue or a push for the same STS-1 in the same cycle, and a position that
 the generator chooses for an STS-1 in the cycle of its start is not issued.
 
 A restart or a flush does not restart the slots of the STS-1. Each slot goes
-on from its generator state, in which every position that reached the queue
-before the flush has moved the read pointer on, although its byte was
-discarded. A slot therefore skips the store byte of a position of it that
-was queued at the flush, and a position that was still in the generator
-writes no state, so its store byte goes out at the next position of the
-slot. A slot has at most one position among the nine bytes sent as 0xFF,
-so it skips one store byte or none. Which of the positions were queued
-depends on how far the generator ran ahead, which no port shows, so the
-testbench takes up each slot again from its next V1.
+on from its generator state. A position writes the state back in the last
+stage of the generator, nine cycles after its issue and a cycle before its
+push, and only while its epoch still matches the queue's. A position that
+reaches that stage by the cycle in which the flush takes effect has moved
+the read pointer on although its byte is discarded, so its slot skips that
+store byte. A position that reaches it later writes no state, so its slot
+skips nothing and sends that store byte at its next position. A slot has at
+most one position among the nine bytes sent as 0xFF, so it skips one store
+byte or none.
+
+Which positions have written their state usually depends on how far the
+generator ran ahead, which no port shows. One case is fixed. While
+``add_en`` is high in every cycle, each SPE byte frees a place that the
+generator fills five cycles later, one STS-1 per cycle, and a restarted
+STS-1 has to take its issue slots from that rotation. Let a V1 marker
+restart an aligned STS-1, three cycles without ``add_en`` follow six cycles
+later, and a J1 marker on the next byte of the STS-1 flush it, 15 cycles
+after the restart. The position nine SPE bytes after the restarting byte is
+issued in the third cycle after the start takes effect, in the slot of
+another STS-1, which the first cycle without a byte gives back. The position
+ten SPE bytes after the restarting byte is issued in the slot of the second
+such cycle and is still in the generator at the flush, so its slot skips no
+store byte. The testbench checks this case and otherwise takes up each slot
+again from its next V1.
 
 The latency from ``add_en`` to its byte is fixed at four cycles. A byte whose
 ``add_en`` is high in cycle *n* is on ``add_data`` in cycle *n* + 4. Transport

@@ -10,6 +10,12 @@ synth = "build/$flow/results/1_synth.v"
 odb = "build/$flow/results/$stage.odb"
 gds = "build/$flow/results/6_final.gds"
 
+# The power window ends with the status poll, ahead of the restart and flush case at the end
+# of the run, whose add_en outage and re-alignment are not traffic.
+[power]
+workload = "test=workload"
+to_ns = "workload_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
