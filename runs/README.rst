@@ -109,6 +109,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 680,861 um2, 55.7%
+   * - `Closure run from a clean checkout <signoff_closure.rst>`_ (commit dc4c4b2)
+     - GDS after the ECO stage, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.205 ns
+     - +1.969 ns
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 680,982 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
