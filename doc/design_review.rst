@@ -129,8 +129,9 @@ as committed with this table.
        capture flip-flop on another leaf is held 0.04 ns after the pins, and
        one on the same leaf no earlier than them.
      - clock report of each SRAM clock pin against its capture flip-flops
-       in every mode, run by ``make signoff`` on the final layout
-       (runs/signoff_release.rst)
+       in every mode, run by ``make signoff`` on the final layout, passing
+       (runs/signoff_closure.rst: every pin at or before its earliest
+       capture flip-flop, worst -0.000 ns)
    * - C1
      - An add-side STS justification shows only on ``add_pl`` in its cycle.
        A common queue filled ahead from predicted positions put an overhead

@@ -8,10 +8,10 @@ the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Figures in this manual come from the run of commit 673cb5a, which took a
+Figures in this manual come from the run of commit dc4c4b2, which took a
 clean checkout from synthesis through the ECO stage to GDS with ``make
-signoff`` (``6_final.odb`` with its slow and fast SPEF). The block is not
-signed off. The open items are listed at the end.
+signoff`` (``6_final.odb`` with its slow and fast SPEF) and gave SIGNOFF
+PASS. The open items are listed at the end.
 
 Outline and layers
 ------------------
@@ -304,17 +304,17 @@ Clocks
      - ``core_clk``, south
      - 8.333 ns
      - 5,345 flip-flop and SRAM clock pins behind ``u_core_occ``
-     - 0.466 ns, against the specification's 0.7 ns
+     - 0.461 ns, against the specification's 0.7 ns
    * - pkt_clk
      - ``pkt_clk``, west
      - 8.0 ns
      - 146 flip-flops behind ``u_pkt_occ``
-     - 0.108 ns, against the specification's 0.5 ns
+     - 0.149 ns, against the specification's 0.5 ns
    * - reg_clk
      - ``reg_clk``, south
      - 20 ns
      - 91 flip-flops of the register port, reg side
-     - 0.027 ns
+     - 0.026 ns
    * - scan_clk
      - ``scan_clk``, south
      - 40 ns
@@ -348,29 +348,29 @@ pkt_clk at the slow corner. The table is printed by
      - Latest (ns)
    * - core_clk
      - slow
-     - 2.259
-     - 2.532
-     - 2.977
+     - 2.260
+     - 2.528
+     - 2.960
    * - core_clk
      - fast
      - 0.971
-     - 1.105
-     - 1.325
+     - 1.104
+     - 1.320
    * - pkt_clk
      - slow
-     - 1.674
+     - 1.675
      - 1.743
      - 2.007
    * - pkt_clk
      - fast
-     - 0.664
-     - 0.718
+     - 0.663
+     - 0.717
      - 0.847
    * - reg_clk
      - slow
      - 0.743
      - 0.797
-     - 0.848
+     - 0.847
    * - reg_clk
      - fast
      - 0.310
@@ -510,7 +510,7 @@ the block needs one supply pair only.
 
 The specification holds the static IR drop of each rail to 3%. This is the
 block's share only. It is measured from the TopMetal1 pins with the supply
-taken as ideal there, and the drop in the chip's grid above adds to it. The run of commit 673cb5a gives 0.169% (2.03 mV) at the workload's power
+taken as ideal there, and the drop in the chip's grid above adds to it. The run of commit dc4c4b2 gives 0.170% (2.04 mV) at the workload's power
 of 82.98 mW at the typical corner. The chip's own drop down to the TopMetal1
 straps must be budgeted on top.
 
@@ -566,36 +566,32 @@ model's output hold is optimistic by up to 27 ps at the slow corner and 9 ps
 at the fast one, which the 50 ps hold uncertainty of the specification
 covers. The model holds nominal delays, since its writer sets the timing
 derates aside. The chip's own derate covers the clock-to-output arcs but not
-the input setup and hold arcs, where the 5% derate takes up to 0.26 ns
-(slow), 0.16 ns (typical) and 0.10 ns (fast) from a port's slack, and the
-chip must allow for it. The reset pins, and the scan ports in func and
+the input setup and hold arcs, where the 5% derate takes up to 0.21 ns in
+func and 0.30 ns in shift and capture at the slow corner (0.13 and 0.19 ns
+typical, 0.08 and 0.12 ns fast) from a port's slack, and the chip must
+allow for it. The reset pins, and the scan ports in func and
 capture, are bounded by maximum delays that the model turns into checks
 against the clock pin, so they are not compared.
 
 Open items
 ----------
 
-The block is not signed off. In the run of commit 673cb5a the sign-off
-command failed on one capacitance pin (``u_stat_a/rd_data[4]``, 329.7 fF
-against 300 fF), which the ECO stage of commit 76a13e2 clears on a copy of
-the same routed database, and a whole run of that commit is still to be
-made. The following items are open or known.
+The block is signed off by the run of commit dc4c4b2. The following items
+are open or known.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - capacitance of ``u_stat_a/rd_data[4]``
-     - 329.7 fF against 300 fF at the slow corner in the run of commit
-       673cb5a, listed as pending. The ECO stage's second electrical round
-       clears it.
    * - release run
-     - No run with the release bars has been made.
+     - The run with the release bars is made from a clean checkout of the
+       commit that holds the recorded figures. The README gives its outcome.
    * - surviving mutants
      - Survivor 2 is equivalent at every port (argument in the
-       specification). Survivors 20 and 98 are open, each for a reason read
-       from the design.
+       specification). Survivor 20 is caught by test=workload from commit
+       8c3e0b4. Survivor 98 is caught by the collision assertion, which the
+       mutant check leaves out, and is open at the ports.
    * - missing J1 marker
      - A frame without its J1 marker makes its V1 markers count as J1
        markers, so the STS-1 aligns to a wrong position until the next J1
@@ -619,4 +615,5 @@ made. The following items are open or known.
        input arcs itself, and the model's output hold is optimistic by up to
        27 ps.
    * - metal fill
-     - The GDS holds no metal or active fill.
+     - The GDS holds no metal or active fill, and DRC ran without the
+       density rules.

@@ -1018,8 +1018,8 @@ Sizes
      - 695 um
      - 1,574 - 879
 
-The measured figures come from the routed layout of the run of commit
-673cb5a from a clean checkout. Synthesis gives 25,357 cells, of which 23,052
+The measured figures come from the routed layouts of the runs of commits
+673cb5a and dc4c4b2 from a clean checkout, which agree in these counts. Synthesis gives 25,357 cells, of which 23,052
 are logic, with ``VT_GROUPS`` at 84. Scan insertion, the clock trees and
 timing repair bring the layout to 36,545 cells, 44% more than synthesis and
 22% more than the plan. The routed utilization is (1.382 + 0.681) / 3.705 =
