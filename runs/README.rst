@@ -118,6 +118,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 680,982 um2, 55.7%
+   * - `Release-mode run <release_rehearsal.rst>`_ (commit 0a63cd4)
+     - GDS after the ECO stage, whole sign-off with ``--release``, failed on the record only
+     - +0.200 ns
+     - \-
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 681,040 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

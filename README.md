@@ -69,7 +69,9 @@ it (83.018 mW on the final netlist of the run above).
 Release 1.0 is not declared yet. The release run (`--release`) compares with
 the recorded figures and is being made from a clean checkout of commit
 ae1ce8a, which holds them. A release-mode run of commit 0a63cd4, which still
-held the figures of the run of commit 673cb5a, is listed in `runs/README.rst`.
+held the figures of the run of commit 673cb5a, passed every check but the
+record, on setup alone (+0.200 ns against +0.441 ns recorded, with 0.167 ns
+allowed; `runs/release_rehearsal.rst`).
 
 The RTL changed once after the freeze at commit 2000018: the interpreter no
 longer decodes a V2 whose V1 it has not seen since alignment (commit
