@@ -1,5 +1,6 @@
 name,figure,value
 khamsin_vtx,bench_add_bytes_per_kcycle,648
+khamsin_vtx,bench_workload_end_ns,4.83749e+06
 khamsin_vtx,cell_area_um2,680982
 khamsin_vtx,core_area_um2,3.70527e+06
 khamsin_vtx,die_area_um2,3.79087e+06
