@@ -127,6 +127,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 681,040 um2, 55.7%
+   * - `Release run <release_run.rst>`_ (commit ae1ce8a)
+     - GDS after the ECO stage, whole sign-off with ``--release``, failed on the record only (a bench figure not recorded)
+     - +0.200 ns
+     - +1.971 ns
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 681,040 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -63,12 +63,18 @@ every flow input as it was: one unit bench for both SRAM wrappers, one
 stimulus writer for both controller simulations, and the restart-and-flush
 case of test=workload with its rule in the specification. With that case,
 `signoff run --only lock,design,bench,coverage,mutants` catches 29 of 30 and
-19 of 20 mutants (survivor 20 caught), and the power window ends ahead of
-it (83.018 mW on the final netlist of the run above).
+19 of 20 mutants (survivor 20 caught), as the release run of commit ae1ce8a
+did too, and the power window ends ahead of it (83.018 mW on the final
+netlist of the run above).
 
-Release 1.0 is not declared yet. The release run (`--release`) compares with
-the recorded figures and is being made from a clean checkout of commit
-ae1ce8a, which holds them. A release-mode run of commit 0a63cd4, which still
+Release 1.0 is not declared. The release run, `make signoff
+SIGNOFF_ARGS=--release` and `make handoff` from a clean checkout of commit
+ae1ce8a, passed every check of the command but the record, and every own
+script (`runs/release_run.rst`). Its compared figures lay within the record
+(setup +0.200 ns against +0.205 ns recorded), but its bench printed a figure
+that the record did not hold, the end of the power window added after the
+closure run. That figure is now recorded (commit 7385a9f), so the next release run of a commit that holds it
+compares every figure. A release-mode run of commit 0a63cd4, which still
 held the figures of the run of commit 673cb5a, passed every check but the
 record, on setup alone (+0.200 ns against +0.441 ns recorded, with 0.167 ns
 allowed; `runs/release_rehearsal.rst`).
@@ -80,7 +86,8 @@ names the test or run that covers each review finding.
 
 Open:
 
-- the release run, and release 1.0 with it.
+- release 1.0: a release run from a clean checkout of a commit that holds
+  the renewed record.
 
 Known weaknesses:
 
