@@ -7,12 +7,11 @@ at a lower scheduling priority. The flow inputs of the two commits are the
 same, and the global routes of the two runs were the same. The committed
 record still held the figures of the run of commit 673cb5a.
 
-Every check passed but the record, on setup slack alone:
+Every check passed but the record, on setup slack alone. The lock check, which is left out below, was not applicable in the clone, which has no locked files beside it.
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 10 s
    PASS  size         2 of 2 items passed, 23 s

@@ -20,12 +20,13 @@ run of a commit that holds it compares every figure.
 
 The layout picture of this run is ``release_run.png``.
 
-The command's lines, in the order the checks ended:
+The command's lines, in the order the checks ended, but for the lock check,
+which was not applicable in the clone, since it has no locked files beside
+it:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 8 s

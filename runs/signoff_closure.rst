@@ -12,13 +12,14 @@ controller simulations with routed delays and the hand-off views with their
 validation. Every one of them passed, and every bad case failed for its own
 reason. The make target ended with status 0.
 
-The command's lines, in the order the checks ended:
+The command's lines, in the order the checks ended, but for the lock check,
+which was not applicable in the clone, since it has no locked files beside
+it:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 10 s
    PASS  structure    6 of 6 items passed, 36 s

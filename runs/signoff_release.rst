@@ -30,11 +30,10 @@ copy because the hand-off folder did not exist yet. The two copy rules now
 make it, and ``make handoff handoff-bad`` on the same build passed.
 
 The whole run with ``--record`` on the same build, in the order the checks
-ended:
+ended (the lock check, not applicable in the clone, left out):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 2 s
