@@ -73,6 +73,19 @@ proc net_pins {} {
   return $pins
 }
 
+# Removes the filler, notes every cell's master and every net's pins in the caller's masters and
+# pins_before for route_changes, and opens an incremental global route.
+proc start_change {} {
+  upvar masters masters pins_before pins_before
+  remove_fillers
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+}
+
 # Cells that repair did not add or resize stay where they are, so only the new and resized
 # cells move and the rest of the routing stays valid. The nets whose pins changed or moved lose
 # their wires, so that the router routes them again from their new guides. After repair they are
@@ -230,7 +243,17 @@ read_extraction $stage
 lassign [show_timing "$mode mode, $stage as routed"] setup hold electrical
 set early [expr {$mode eq "shift" ? {} : [early_capture_flops]}]
 puts "capture flops early against their SRAM: [llength $early]"
-set misses [expr {$mode eq "shift" ? $hold : $setup + $hold + $electrical + [llength $early]}]
+# setup target
+# Detailed routing does not repeat exactly at the pinned thread count: one global route has ended
+# at +0.051 and at +0.159 ns of setup as routed (release runs of commits ae1ce8a and e6cb51b), and
+# with repair only below the margin the stage kept what routing gave (+0.200 to +0.441 ns after
+# it). Setup is therefore repaired up to a target well above the margin that hold repair keeps, so
+# that the figure after the stage depends less on the route.
+set eco_setup_target 0.40
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set short [expr {$mode ne "shift" && $worst_setup < $eco_setup_target}]
+puts [format "%s mode: worst setup slack %.3f ns against the target of %.2f ns" $mode $worst_setup $eco_setup_target]
+set misses [expr {$mode eq "shift" ? $hold : $setup + $hold + $electrical + [llength $early] + $short}]
 if {!$misses} {
   puts "$mode mode: nothing misses, the database is saved unchanged"
   save_stage 5_3_eco
@@ -245,13 +268,7 @@ if {!$misses} {
 # shared path costs setup.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [net_pins]
-global_route -start_incremental
+start_change
 est::set_parasitics_src placement
 if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
@@ -281,7 +298,12 @@ if {$mode eq "shift"} {
   set_dont_use $set_aside
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_dont_use $set_aside
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80
+  repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -max_utilization 80
+  # Hold repair keeps the setup target where it can, since delay cells on the SRAM inputs share
+  # their paths with the setup-critical logic (a routed path into u_stat_a/A_DIN held three).
+  # What is left is repaired down to the setup margin.
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_target \
+    -max_buffer_percent 30 -max_utilization 80
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent 30 -max_utilization 80
 }
@@ -345,13 +367,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "[dict size $resized] buffers resized"
 if {[dict size $resized]} {
-  remove_fillers
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before [net_pins]
-  global_route -start_incremental
+  start_change
   dict for {name size} $resized {
     replace_cell $name $size
   }
@@ -374,13 +390,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {!$misses} {
     break
   }
-  remove_fillers
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before [net_pins]
-  global_route -start_incremental
+  start_change
   est::set_parasitics_src placement
   set_dont_use $set_aside
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -389,4 +399,31 @@ for {set round 0} {$round < 2} {incr round} {
   save_stage 5_3_eco
   read_extraction 5_3_eco
   show_timing "$mode mode, 5_3_eco after electrical round $round"
+}
+
+# setup on extracted wires
+# The nets that the stage changes are repaired on placement estimates, and their routes cost setup
+# against them: on the routed database of the release run of commit ae1ce8a, a trial of this stage
+# estimated +0.435 ns and routed +0.180 ns. Below the floor, setup is repaired again on the
+# extraction, for at most two rounds, by sizing alone, which leaves the wires in place, so that the
+# extraction still holds for the nets around the sized cells. Hold is repaired after each round,
+# down to the setup margin.
+set eco_setup_floor 0.30
+for {set round 0} {$round < 2} {incr round} {
+  set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  puts [format "worst setup slack on extracted wires, round %d: %.3f ns against the floor of %.2f ns" \
+    $round $worst_setup $eco_setup_floor]
+  if {$worst_setup >= $eco_setup_floor} {
+    break
+  }
+  start_change
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -max_utilization 80 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -max_buffer_percent 30 -max_utilization 80
+  route_changes $masters $pins_before "setup round $round, changed nets as extracted" _setup_$round 0
+  save_stage 5_3_eco
+  read_extraction 5_3_eco
+  show_timing "$mode mode, 5_3_eco after setup round $round"
 }
