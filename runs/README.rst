@@ -136,6 +136,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 681,040 um2, 55.7%
+   * - `Second release run <release_run_e6cb51b.rst>`_ (commit e6cb51b; a first one beside it was stopped in the ECO stage at +0.441 ns)
+     - GDS after the ECO stage, whole sign-off with ``--release``, failed on the record only (setup)
+     - +0.385 ns
+     - +1.904 ns
+     - 0
+     - +0.018 ns (capture)
+     - 0
+     - 0
+     - 680,966 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
