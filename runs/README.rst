@@ -145,6 +145,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 680,966 um2, 55.7%
+   * - `Record run with the ECO setup target <signoff_record.rst>`_ (commit 55bc347)
+     - GDS after the ECO stage, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.410 ns
+     - +1.969 ns
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 681,070 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -12,72 +12,72 @@ own clock. The block is one flat level, `khamsin_vtx`, in IHP SG13G2 at
 120 MHz, with ten two-port SRAMs, three functional clocks and the modes
 func, shift and capture.
 
-![Routed layout of the run of commit dc4c4b2](runs/routed.png)
+![Routed layout of the run of commit 55bc347](runs/record_run.png)
 
 ## Targets and results
 
-Figures come from the run of commit dc4c4b2: `make signoff SIGNOFF_ARGS=--record`
+Figures come from the run of commit 55bc347: `make signoff SIGNOFF_ARGS=--record`
 on a fresh clone, from synthesis through the ECO stage to GDS at the pinned
 eight threads, the whole `signoff run` with an empty pending list, and beside
 it the project's own checks, simulations and hand-off views
-(`runs/signoff_closure.rst`). The continuous-integration figure is that of the
-last landed commit, fefcb9c.
+(`runs/signoff_record.rst`). The continuous-integration figure is that of the
+last landed commit, e6cb51b.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | dc4c4b2 |
-| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.205 ns in func and capture, +6.64 ns in shift (sign-off) | dc4c4b2 |
-| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.969 ns (flow report) | dc4c4b2 |
-| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.024 ns (shift), +0.022 ns (capture), +0.037 ns (func); slow corner +0.020 ns (shift) | dc4c4b2 |
-| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | dc4c4b2 |
-| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.960 ns latest, pkt 2.007 ns latest (clock report, slow corner, func and capture) | dc4c4b2 |
-| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.461 ns, pkt 0.149 ns (clock report, every mode) | dc4c4b2 |
-| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin at or before its earliest capture flop, worst -0.000 ns (``u_ctx_a``), every mode | dc4c4b2 |
-| Add byte after its add_en | within 7 cycles | exactly 4 cycles (bench assertion, every run) | dc4c4b2 |
-| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | dc4c4b2 |
-| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die 2376.48 x 1595.16 um (3,790,866 um2), core 2356.32 x 1572.48 um, 55.7% routed | dc4c4b2 |
-| Pin edges, macro orientation, layers | as specified | floorplan check passes on the placed and the routed design | dc4c4b2 |
-| DRC, LVS, antennas | clean | 0 DRC markers (density rules not run), LVS clean, antenna check passes | dc4c4b2 |
-| Slew, capacitance and fanout limits | met | electrical 28 of 28 | dc4c4b2 |
-| Static IR drop | 3% per rail | 0.170% (2.04 mV), static, supplies ideal at the TopMetal1 pins | dc4c4b2 |
-| Power on the workload, typical corner | reported | 83.02 mW (clock 31.11 mW, SRAMs 15.83 mW) | dc4c4b2 |
-| Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | dc4c4b2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | dc4c4b2 |
-| Size | about 30,000 cells as placed | 36,545 placed and routed; 25,357 synthesized (23,052 logic) | dc4c4b2 |
-| Continuous integration | 20 minutes | 16 min 24 s (984 s), passed | CI of fefcb9c |
-| Bench runs | 40 s | 118 s for the seven runs | dc4c4b2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | 55bc347 |
+| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.410 ns in func and capture, +6.64 ns in shift (sign-off) | 55bc347 |
+| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.969 ns (flow report) | 55bc347 |
+| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.024 ns (shift), +0.022 ns (capture), +0.039 ns (func); slow corner +0.021 ns (shift) | 55bc347 |
+| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | 55bc347 |
+| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.960 ns latest, pkt 2.007 ns latest (clock report, slow corner, func and capture) | 55bc347 |
+| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.462 ns, pkt 0.150 ns (clock report, every mode) | 55bc347 |
+| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin at or before its earliest capture flop, worst -0.000 ns (``u_ctx_a``), every mode | 55bc347 |
+| Add byte after its add_en | within 7 cycles | exactly 4 cycles (bench assertion, every run) | 55bc347 |
+| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 55bc347 |
+| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die 2376.48 x 1595.16 um (3,790,866 um2), core 2356.32 x 1572.48 um, 55.7% routed | 55bc347 |
+| Pin edges, macro orientation, layers | as specified | floorplan check passes on the placed and the routed design | 55bc347 |
+| DRC, LVS, antennas | clean | 0 DRC markers (density rules not run), LVS clean, antenna check passes | 55bc347 |
+| Slew, capacitance and fanout limits | met | electrical 28 of 28 | 55bc347 |
+| Static IR drop | 3% per rail | 0.170% (2.04 mV), static, supplies ideal at the TopMetal1 pins | 55bc347 |
+| Power on the workload, typical corner | reported | 83.02 mW (clock 31.11 mW, SRAMs 15.83 mW) | 55bc347 |
+| Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | 55bc347 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 55bc347 |
+| Size | about 30,000 cells as placed | 36,554 placed and routed; 25,357 synthesized (23,052 logic) | 55bc347 |
+| Continuous integration | 20 minutes | 13 min 7 s (787 s), passed | CI of e6cb51b |
+| Bench runs | 40 s | 108 s for the seven runs | 55bc347 |
 
 ## Status
 
-The design is signed off. The whole run of commit dc4c4b2 from a clean
+The design is signed off. The whole run of commit 55bc347 from a clean
 checkout gave SIGNOFF PASS with nothing pending, and every script of the
 project's own passed with its bad cases: the clock report in all three modes
 (R12 met), clock paths, fast-domain clocking, the floorplan check of the
 routed design, buffer breakdown, SRAM read hold, controller pulses with unit
 and with routed delays, four-state reset, scan flush, and `make handoff`
 with its abstract check and the timing model comparison in nine corners and
-modes. Its figures are in `runs/signoff.csv`.
+modes. Its figures are in `runs/signoff.csv`. The closure run of commit
+dc4c4b2 before it had also given SIGNOFF PASS (`runs/signoff_closure.rst`).
 
-Commits after dc4c4b2 change only tests, scripts and documents, and leave
-every flow input as it was: one unit bench for both SRAM wrappers, one
-stimulus writer for both controller simulations, and the restart-and-flush
-case of test=workload with its rule in the specification. With that case,
-`signoff run --only lock,design,bench,coverage,mutants` catches 29 of 30 and
-19 of 20 mutants (survivor 20 caught), as the release run of commit ae1ce8a
-did too, and the power window ends ahead of it (83.018 mW on the final
-netlist of the run above).
+Release 1.0 is not declared. Three release runs failed on the record alone,
+with every other check of the command, every own script and `make handoff`
+passing:
 
-Release 1.0 is not declared. The release run, `make signoff
-SIGNOFF_ARGS=--release` and `make handoff` from a clean checkout of commit
-ae1ce8a, passed every check of the command but the record, and every own
-script (`runs/release_run.rst`). Its compared figures lay within the record
-(setup +0.200 ns against +0.205 ns recorded), but its bench printed a figure
-that the record did not hold, the end of the power window added after the
-closure run. That figure is now recorded (commit 7385a9f), so the next release run of a commit that holds it
-compares every figure. A release-mode run of commit 0a63cd4, which still
-held the figures of the run of commit 673cb5a, passed every check but the
-record, on setup alone (+0.200 ns against +0.441 ns recorded, with 0.167 ns
-allowed; `runs/release_rehearsal.rst`).
+- commit ae1ce8a: its bench printed a figure that the record did not yet
+  hold (`runs/release_run.rst`);
+- commit e6cb51b, two runs side by side: one was stopped in the ECO stage at
+  +0.441 ns of setup, the other ended at +0.385 ns against +0.205 ns
+  recorded, with 0.167 ns allowed (`runs/release_run_e6cb51b.rst`).
+
+A release-mode run of commit 0a63cd4 had failed the same way on setup
+(`runs/release_rehearsal.rst`). Detailed routing does not repeat exactly at
+the pinned eight threads: six runs of one global route ended in four
+different routes, and the ECO stage, which repaired setup only under
+0.05 ns, kept what each route gave (+0.200 to +0.441 ns). From commit
+55bc347 the stage repairs setup toward 0.40 ns and, on the extraction, up to
+a floor of 0.30 ns by sizing alone, and the record was renewed from its run
+(+0.410 ns). Commits after 55bc347 change only documents and the recorded
+figures.
 
 The RTL changed once after the freeze at commit 2000018: the interpreter no
 longer decodes a V2 whose V1 it has not seen since alignment (commit
@@ -86,16 +86,21 @@ names the test or run that covers each review finding.
 
 Open:
 
-- release 1.0: a release run from a clean checkout of a commit that holds
-  the renewed record.
+- release 1.0: a release run (`make signoff SIGNOFF_ARGS=--release` and
+  `make handoff`) from a clean checkout of a commit that holds the record of
+  the run of commit 55bc347.
 
 Known weaknesses:
 
-- Detailed routing does not repeat exactly at the pinned eight threads.
-  Three clones with the same global route ended at +0.205, +0.441 and
-  +0.200 ns of setup after the ECO stage (`runs/signoff_closure.rst`). The
-  record allows 2% of the period (0.167 ns), so a release run can miss the
-  record on setup alone.
+- Detailed routing does not repeat exactly at the pinned eight threads. Six
+  clean-checkout runs of one global route ended in four different routes,
+  with +0.051 to +0.160 ns of setup as routed and +0.200 to +0.441 ns after
+  the ECO stage of that time (`runs/release_run_e6cb51b.rst`). The record
+  allows 2% of the period (0.167 ns). The ECO stage's setup target and floor
+  (commit 55bc347) narrow the spread from below only: one run of it ended at
+  +0.410 ns without needing its setup rounds on the extraction, which have
+  run only in a trial, so a route that gives more than about +0.58 ns would
+  still miss the record.
 - Two mutants survive with the bench of commit 8c3e0b4. An abandoned
   register access (`u_regfile.abandoned_q`, survivor 2) is equivalent at
   every port: a reg reset clears the request level, which cannot rise again
@@ -119,8 +124,8 @@ Known weaknesses:
   rate during 648-cycle add bursts and checks every add byte and the underrun
   flag. The lowest queue level, 6 of 8, was read with a probe in a copy of the
   bench, since the bench does not look inside the design.
-- The seven bench runs take 118 s together in the sign-off run, over the 40 s
-  aimed at. About 60% of it is bring-up, since three equal pointers must be
+- The seven bench runs take 108 s together in the sign-off run of commit
+  55bc347 (118 s in that of commit dc4c4b2), over the 40 s aimed at. About 60% of it is bring-up, since three equal pointers must be
   accepted before a slot is in service.
 - `scan_en` is held constant by case analysis in every mode, so static timing
   covers none of its edges. The controller simulation with routed delays
@@ -165,8 +170,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 
 ## Commands
 
-Every stage runs at eight threads, which the Makefile pins, so that a run
-repeats exactly.
+Every stage runs at eight threads, which the Makefile pins. Detailed routing
+still does not repeat exactly from run to run (see the known weaknesses).
 
 | Command | What it does |
 |---|---|
