@@ -54,8 +54,10 @@ as committed with this table.
      - In both test modes ``vtx_reset_sync`` passes the reset pin, which the
        tester holds inactive.
      - scan flush (scripts/scan_flush.py) through all eight chains of the
-       final netlist with a 0011 pattern, passing, and signoff crossings in
-       shift and capture, passing (runs/signoff_first_pass.rst)
+       final netlist with a 0011 pattern, passing, and signoff crossings,
+       passing (runs/signoff_first_pass.rst; in runs/release_1.0.rst the
+       command notes that it does not search shift mode, which only shifts
+       the chains, so there the flush alone covers shift)
    * - R5
      - A group size change left connections on tributaries that no longer
        existed or had changed size, and stale bytes went out under a valid
@@ -99,7 +101,7 @@ as committed with this table.
      - No macro is rotated. The connection and state memories sit in the
        store rows.
      - macro orientation in the floorplan check and signoff grid, passing;
-       signoff ir on the final layout (runs/signoff_release.rst: 0.169%),
+       signoff ir on the final layout (runs/release_1.0.rst: 0.172%),
        passing
    * - R10
      - The rotated macros put 76 used and 146 tied pins into 40 um slots with
@@ -130,8 +132,8 @@ as committed with this table.
        one on the same leaf no earlier than them.
      - clock report of each SRAM clock pin against its capture flip-flops
        in every mode, run by ``make signoff`` on the final layout, passing
-       (runs/signoff_closure.rst: every pin at or before its earliest
-       capture flip-flop, worst -0.000 ns)
+       (runs/release_1.0.rst: every pin at or before its earliest
+       capture flip-flop in every mode, worst -0.000 ns)
    * - C1
      - An add-side STS justification shows only on ``add_pl`` in its cycle.
        A common queue filled ahead from predicted positions put an overhead

@@ -8,10 +8,12 @@ the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Figures in this manual come from the run of commit dc4c4b2, which took a
-clean checkout from synthesis through the ECO stage to GDS with ``make
-signoff`` (``6_final.odb`` with its slow and fast SPEF) and gave SIGNOFF
-PASS. The open items are listed at the end.
+Figures in this manual come from the release run of commit 3f386fb
+(release 1.0), which took a clean checkout from synthesis through the ECO
+stage to GDS with ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS
+in release mode and built the hand-off views with ``make handoff``
+(``runs/release_1.0.rst``). The pin table is that of its final database.
+The open items are listed at the end.
 
 Outline and layers
 ------------------
@@ -303,18 +305,19 @@ Clocks
    * - core_clk
      - ``core_clk``, south
      - 8.333 ns
-     - 5,345 flip-flop and SRAM clock pins behind ``u_core_occ``
-     - 0.461 ns, against the specification's 0.7 ns
+     - 5,347 clock pins behind ``u_core_occ``: 5,327 flip-flops and the 20
+       SRAM clock pins
+     - 0.470 ns, against the specification's 0.7 ns
    * - pkt_clk
      - ``pkt_clk``, west
      - 8.0 ns
      - 146 flip-flops behind ``u_pkt_occ``
-     - 0.149 ns, against the specification's 0.5 ns
+     - 0.138 ns, against the specification's 0.5 ns
    * - reg_clk
      - ``reg_clk``, south
      - 20 ns
      - 91 flip-flops of the register port, reg side
-     - 0.026 ns
+     - 0.027 ns
    * - scan_clk
      - ``scan_clk``, south
      - 40 ns
@@ -348,28 +351,28 @@ pkt_clk at the slow corner. The table is printed by
      - Latest (ns)
    * - core_clk
      - slow
-     - 2.260
-     - 2.528
-     - 2.960
+     - 2.262
+     - 2.537
+     - 2.971
    * - core_clk
      - fast
-     - 0.971
-     - 1.104
-     - 1.320
+     - 0.972
+     - 1.108
+     - 1.322
    * - pkt_clk
      - slow
-     - 1.675
-     - 1.743
-     - 2.007
+     - 1.672
+     - 1.741
+     - 1.990
    * - pkt_clk
      - fast
      - 0.663
      - 0.717
-     - 0.847
+     - 0.849
    * - reg_clk
      - slow
-     - 0.743
-     - 0.797
+     - 0.742
+     - 0.796
      - 0.847
    * - reg_clk
      - fast
@@ -479,9 +482,10 @@ edges. It may change only while scan_clk is low, from 1 ns after the fall of
 scan_clk to 2 ns before its next rise, because each controller changes its
 output over at the edge of ``scan_en`` and relies on both of its clock
 inputs being low at that moment. With routed delays at the slow corner,
-``scan_en`` reaches the pkt controller's output stage 1.4 ns after
-scan_clk does, and a change 0.7 ns before the rise let a 0.6 ns pulse
-through.
+the pkt controller needed ``scan_en`` to change at least 1.40 ns before a
+scan_clk rise in the first run of that simulation and 1.57 ns in the
+release run, and a change 0.7 ns before the rise let a piece of scan_clk
+through (0.61 ns, and 0.73 ns in the release run).
 
 The fall of ``scan_en`` triggers the capture. Each controller synchronizes
 the fall into its fast clock and then opens its clock gate for exactly two
@@ -510,8 +514,9 @@ the block needs one supply pair only.
 
 The specification holds the static IR drop of each rail to 3%. This is the
 block's share only. It is measured from the TopMetal1 pins with the supply
-taken as ideal there, and the drop in the chip's grid above adds to it. The run of commit dc4c4b2 gives 0.170% (2.04 mV) at the workload's power
-of 82.98 mW at the typical corner. The chip's own drop down to the TopMetal1
+taken as ideal there, and the drop in the chip's grid above adds to it. The release run
+gives 0.172% (2.06 mV) at the workload's power of 83.00 mW at the typical
+corner. The chip's own drop down to the TopMetal1
 straps must be budgeted on top.
 
 Hand-off views
@@ -565,7 +570,9 @@ An output keeps one delay table per edge, fitted to the late path, so the
 model's output hold is optimistic by up to 27 ps at the slow corner and 9 ps
 at the fast one, which the 50 ps hold uncertainty of the specification
 covers. The model holds nominal delays, since its writer sets the timing
-derates aside. The chip's own derate covers the clock-to-output arcs but not
+derates aside. Each model is written in an OpenROAD session of its own, with
+only its corner's Liberty and SPEF loaded, so that the fast model carries
+the fast corner's clock-to-output delays and no slow ones. The chip's own derate covers the clock-to-output arcs but not
 the input setup and hold arcs, where the 5% derate takes up to 0.21 ns in
 func and 0.30 ns in shift and capture at the slow corner (0.13 and 0.19 ns
 typical, 0.08 and 0.12 ns fast) from a port's slack, and the chip must
@@ -576,17 +583,21 @@ against the clock pin, so they are not compared.
 Open items
 ----------
 
-The block is signed off by the run of commit dc4c4b2. The following items
-are open or known.
+The block is signed off by the release run of commit 3f386fb (release 1.0).
+The following items are open or known.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - release run
-     - The run with the release bars is made from a clean checkout of the
-       commit that holds the recorded figures. The README gives its outcome.
+   * - routing repeatability
+     - Detailed routing does not repeat exactly at the pinned eight threads,
+       so two runs of one commit give different routes and setup figures
+       (+0.540 and +0.550 ns in the two clones of the release run). The views
+       of release 1.0 are those that its release run built; ``make
+       handoff`` on a new checkout of the same commit builds views of
+       another route, within the record's tolerance.
    * - surviving mutants
      - Survivor 2 is equivalent at every port (argument in the
        specification). Survivor 20 is caught by test=workload from commit

@@ -1207,15 +1207,15 @@ over every sink of the tree applies.
      - 8.333
      - 4.163
      - 4.163
-     - 0.626, 0.545
+     - 0.616, 0.530
    * - slow
-     - ``u_gen/table_phase[0]`` CLK
-     - 4.191
-     - 4.142
+     - ``u_gen/table_col[4]`` CLK
+     - 4.190
+     - 4.143
      - 8.333
-     - 4.191
-     - 4.191
-     - 0.151, 0.237
+     - 4.190
+     - 4.190
+     - 0.150, 0.235
    * - slow
      - ``u_pkt_occ/u_out_mux/u_cell`` X
      - 3.993
@@ -1223,23 +1223,23 @@ over every sink of the tree applies.
      - 8.000
      - 3.993
      - 3.993
-     - 0.254, 0.334
+     - 0.202, 0.286
    * - slow
-     - ``u_pkt_reset_sync/stage1_q`` CLK
-     - 3.977
-     - 4.023
+     - ``u_pkt_pipe/stage1_q[15]`` CLK
+     - 3.982
+     - 4.018
      - 8.000
-     - 3.977
-     - 3.977
-     - 0.254, 0.334
+     - 3.982
+     - 3.982
+     - 0.154, 0.240
    * - fast
      - ``u_core_occ/u_out_mux/u_cell`` X
      - 4.164
-     - 4.169
+     - 4.168
      - 8.333
      - 4.164
      - 4.164
-     - 0.372, 0.320
+     - 0.362, 0.309
    * - fast
      - ``u_es_lo_b/rd_data[31]`` CLK
      - 4.191
@@ -1255,20 +1255,23 @@ over every sink of the tree applies.
      - 8.000
      - 3.998
      - 3.998
-     - 0.115, 0.147
+     - 0.084, 0.117
    * - fast
      - ``u_pkt_pipe/stage1_q[29]`` CLK
-     - 4.005
-     - 3.995
+     - 4.004
+     - 3.996
      - 8.000
-     - 4.005
-     - 4.005
+     - 4.004
+     - 4.004
      - 0.057, 0.090
 
-The table comes from ``make controller-sdf`` in the run of commit 673cb5a
-from a clean checkout (runs/signoff_release.rst). Every trigger gave
-exactly two fast pulses, on the fifth and sixth or the sixth and seventh
-fast edge after the fall of scan_en, and no other pulse.
+The table comes from ``make controller-sdf`` in the release run of commit
+3f386fb from a clean checkout (runs/release_1.0.rst), 18 triggers per
+controller and corner. Every trigger gave exactly two fast pulses, on the
+fifth and sixth or the sixth and seventh fast edge after the fall of
+scan_en, and no other pulse. The run of commit 673cb5a
+(runs/signoff_release.rst) gave the same widths and spacings to within
+5 ps, with other deep leaves in two rows.
 
 The window for scan_en comes from the first run of this simulation, on the
 final database of the clean-checkout run of commit c0038c4 with the ECO
@@ -1279,9 +1282,12 @@ its pin, so a fall of scan_en 0.7 ns before a scan_clk rise passed a
 needed scan_en at least 1.399 ns before a scan_clk rise at the pkt
 controller and 0.736 ns at the core controller. The interface therefore
 requires 2 ns, and the simulation keeps a run at the old window as a case
-that must fail. In the run of commit 673cb5a scan_en reaches the pkt select
+that must fail. In the run of commit 673cb5a scan_en reached the pkt select
 2.418 ns after its pin and scan_clk the multiplexer 1.066 ns after its pin,
-and that case passed a 0.872 ns piece of scan_clk.
+and that case passed a 0.872 ns piece of scan_clk. In the release run of
+commit 3f386fb scan_en reaches the pkt select 2.317 ns (fall) after its pin
+and scan_clk the multiplexer 1.066 ns (rise) after its pin, and that case
+passed a 0.728 ns piece of scan_clk.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~

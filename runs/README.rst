@@ -154,6 +154,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 681,070 um2, 55.7%
+   * - `Release 1.0 <release_1.0.rst>`_ (commit 3f386fb; a second clone beside it also passed, at +0.540 ns)
+     - GDS after the ECO stage, whole sign-off with ``--release``, SIGNOFF PASS, and ``make handoff``
+     - +0.550 ns
+     - +1.929 ns
+     - 0
+     - +0.022 ns (capture)
+     - 0
+     - 0
+     - 680,699 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
@@ -161,4 +170,6 @@ placement is ``placed.png``. The clock tree builds are in ``clock_tree.rst``.
 Slack in the sign-off rows is sign-off's own, with extracted parasitics and
 propagated clocks, and the TNS of the first is the sum of its three missing
 endpoints. pkt_clk slack in the sign-off rows is the flow's own report of the
-same database, since sign-off gives one worst slack over all clocks.
+same database, since sign-off gives one worst slack over all clocks; in the
+release 1.0 row it is the worst pkt_clk path of sign-off's own setup report
+at the slow corner.

@@ -12,100 +12,92 @@ own clock. The block is one flat level, `khamsin_vtx`, in IHP SG13G2 at
 120 MHz, with ten two-port SRAMs, three functional clocks and the modes
 func, shift and capture.
 
-![Routed layout of the run of commit 55bc347](runs/record_run.png)
+![Routed layout of release 1.0, the release run of commit 3f386fb](runs/release_1.0.png)
 
 ## Targets and results
 
-Figures come from the run of commit 55bc347: `make signoff SIGNOFF_ARGS=--record`
-on a fresh clone, from synthesis through the ECO stage to GDS at the pinned
-eight threads, the whole `signoff run` with an empty pending list, and beside
-it the project's own checks, simulations and hand-off views
-(`runs/signoff_record.rst`). The continuous-integration figure is that of the
-last landed commit, e6cb51b.
+Release 1.0 is commit 3f386fb. Figures come from its release run:
+`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a fresh clone,
+from synthesis through the ECO stage to GDS at the pinned eight threads, the
+whole `signoff run` in release mode with an empty pending list, and beside it
+the project's own checks, simulations and hand-off views
+(`runs/release_1.0.rst`). The continuous-integration figure is that of the
+last landed commit whose time is on record, e6cb51b.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | 55bc347 |
-| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.410 ns in func and capture, +6.64 ns in shift (sign-off) | 55bc347 |
-| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.969 ns (flow report) | 55bc347 |
-| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.024 ns (shift), +0.022 ns (capture), +0.039 ns (func); slow corner +0.021 ns (shift) | 55bc347 |
-| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | 55bc347 |
-| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.960 ns latest, pkt 2.007 ns latest (clock report, slow corner, func and capture) | 55bc347 |
-| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.462 ns, pkt 0.150 ns (clock report, every mode) | 55bc347 |
-| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin at or before its earliest capture flop, worst -0.000 ns (``u_ctx_a``), every mode | 55bc347 |
-| Add byte after its add_en | within 7 cycles | exactly 4 cycles (bench assertion, every run) | 55bc347 |
-| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 55bc347 |
-| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die 2376.48 x 1595.16 um (3,790,866 um2), core 2356.32 x 1572.48 um, 55.7% routed | 55bc347 |
-| Pin edges, macro orientation, layers | as specified | floorplan check passes on the placed and the routed design | 55bc347 |
-| DRC, LVS, antennas | clean | 0 DRC markers (density rules not run), LVS clean, antenna check passes | 55bc347 |
-| Slew, capacitance and fanout limits | met | electrical 28 of 28 | 55bc347 |
-| Static IR drop | 3% per rail | 0.170% (2.04 mV), static, supplies ideal at the TopMetal1 pins | 55bc347 |
-| Power on the workload, typical corner | reported | 83.02 mW (clock 31.11 mW, SRAMs 15.83 mW) | 55bc347 |
-| Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | 55bc347 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 55bc347 |
-| Size | about 30,000 cells as placed | 36,554 placed and routed; 25,357 synthesized (23,052 logic) | 55bc347 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 29 checks passed, nothing pending | release run of 3f386fb |
+| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.550 ns in func and capture; in shift +6.64 ns on the clock paths and +3.10 ns on the reset pins' maximum delay (sign-off) | release run of 3f386fb |
+| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.929 ns (sign-off timing report, pkt_clk paths) | release run of 3f386fb |
+| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.032 ns (func), +0.029 ns (shift), +0.022 ns (capture); slow corner +0.034 ns (shift) | release run of 3f386fb |
+| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | release run of 3f386fb |
+| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.971 ns latest, pkt 1.990 ns latest (clock report, slow corner, func and capture) | release run of 3f386fb |
+| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.470 ns, pkt 0.138 ns (clock report, every mode) | release run of 3f386fb |
+| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin at or before its earliest capture flop, worst -0.000 ns (``u_ctx_a``), every mode | release run of 3f386fb |
+| Add byte after its add_en | within 7 cycles | exactly 4 cycles (bench assertion, every run) | release run of 3f386fb |
+| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | release run of 3f386fb |
+| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die 2376.48 x 1595.16 um (3,790,866 um2), core 2356.32 x 1572.48 um, 55.7% routed | release run of 3f386fb |
+| Pin edges, macro orientation, layers | as specified | floorplan check passes on the placed and the routed design | release run of 3f386fb |
+| DRC, LVS, antennas | clean | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | release run of 3f386fb |
+| Slew, capacitance and fanout limits | met | electrical 28 of 28 | release run of 3f386fb |
+| Static IR drop | 3% per rail | 0.172% (2.06 mV), static, supplies ideal at the TopMetal1 pins | release run of 3f386fb |
+| Power on the workload, typical corner | reported | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW) | release run of 3f386fb |
+| Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | release run of 3f386fb |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run of 3f386fb |
+| Size | about 30,000 cells as placed | 36,522 placed and routed; 25,357 synthesized (23,052 logic) | release run of 3f386fb |
+| Clock controllers with routed delays | two pulses per trigger, no runt | 18 triggers per controller and corner, two pulses each, narrowest phase 3.982 ns | release run of 3f386fb |
+| Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes | release run of 3f386fb |
 | Continuous integration | 20 minutes | 13 min 7 s (787 s), passed | CI of e6cb51b |
-| Bench runs | 40 s | 108 s for the seven runs | 55bc347 |
+| Bench runs | 40 s | 76 s for the seven runs | release run of 3f386fb |
 
 ## Status
 
-The design is signed off. The whole run of commit 55bc347 from a clean
-checkout gave SIGNOFF PASS with nothing pending, and every script of the
-project's own passed with its bad cases: the clock report in all three modes
-(R12 met), clock paths, fast-domain clocking, the floorplan check of the
-routed design, buffer breakdown, SRAM read hold, controller pulses with unit
-and with routed delays, four-state reset, scan flush, and `make handoff`
-with its abstract check and the timing model comparison in nine corners and
-modes. Its figures are in `runs/signoff.csv`. The closure run of commit
-dc4c4b2 before it had also given SIGNOFF PASS (`runs/signoff_closure.rst`).
+Release 1.0 is declared at commit 3f386fb, and the design is signed off. Its
+release run from a clean checkout gave SIGNOFF PASS in release mode with
+nothing pending, the record check within tolerance on all 17 recorded
+figures (setup +0.550 ns against +0.410 ns recorded, 0.167 ns allowed), and
+every script of the project's own passed with its bad cases: the clock
+report in all three modes (R12 met), clock paths, fast-domain clocking, the
+floorplan check of the routed design, buffer breakdown, SRAM read hold,
+controller pulses with unit and with routed delays, four-state reset, scan
+flush, and `make handoff` with its abstract check and the timing model
+comparison in nine corners and modes. A second clean clone of the same
+commit, run beside it, also gave SIGNOFF PASS in release mode, with
++0.540 ns of setup from a different detailed route.
 
-Release 1.0 is not declared. Three release runs failed on the record alone,
-with every other check of the command, every own script and `make handoff`
-passing:
-
-- commit ae1ce8a: its bench printed a figure that the record did not yet
-  hold (`runs/release_run.rst`);
-- commit e6cb51b, two runs side by side: one was stopped in the ECO stage at
-  +0.441 ns of setup, the other ended at +0.385 ns against +0.205 ns
-  recorded, with 0.167 ns allowed (`runs/release_run_e6cb51b.rst`).
-
-A release-mode run of commit 0a63cd4 had failed the same way on setup
-(`runs/release_rehearsal.rst`). Detailed routing does not repeat exactly at
-the pinned eight threads: six runs of one global route ended in four
-different routes, and the ECO stage, which repaired setup only under
-0.05 ns, kept what each route gave (+0.200 to +0.441 ns). From commit
-55bc347 the stage repairs setup toward 0.40 ns and, on the extraction, up to
-a floor of 0.30 ns by sizing alone, and the record was renewed from its run
-(+0.410 ns). Commits after 55bc347 change only documents and the recorded
-figures.
+Three release runs of earlier commits had failed on the record alone
+(`runs/release_run.rst`, `runs/release_run_e6cb51b.rst`), one on a bench
+figure that the record did not hold and two on setup, against a record that
+had come from another route. The ECO stage's setup target and floor
+(commit 55bc347) and the record renewed from its run closed that. Commits
+after 3f386fb change only documents.
 
 The RTL changed once after the freeze at commit 2000018: the interpreter no
 longer decodes a V2 whose V1 it has not seen since alignment (commit
 420f19e), for the failing run test=first_pointer. `doc/design_review.rst`
 names the test or run that covers each review finding.
 
-Open:
-
-- release 1.0: a release run (`make signoff SIGNOFF_ARGS=--release` and
-  `make handoff`) from a clean checkout of a commit that holds the record of
-  the run of commit 55bc347.
+Nothing of the specification's targets is open. The bench's run time
+(76 s against the 40 s aimed at) and the items below are known and listed.
 
 Known weaknesses:
 
-- Detailed routing does not repeat exactly at the pinned eight threads. Six
-  clean-checkout runs of one global route ended in four different routes,
-  with +0.051 to +0.160 ns of setup as routed and +0.200 to +0.441 ns after
+- Detailed routing does not repeat exactly at the pinned eight threads. The
+  two clones of the release run routed differently from the first pass on
+  (881 and 878 violations at 30%), and ended at +0.550 and +0.540 ns of
+  setup. Six clean-checkout runs of one global route on the machine of the
+  earlier runs ended in four different routes, at +0.200 to +0.441 ns after
   the ECO stage of that time (`runs/release_run_e6cb51b.rst`). The record
-  allows 2% of the period (0.167 ns). The ECO stage's setup target and floor
-  (commit 55bc347) narrow the spread from below only: one run of it ended at
-  +0.410 ns without needing its setup rounds on the extraction, which have
-  run only in a trial, so a route that gives more than about +0.58 ns would
-  still miss the record.
-- Two mutants survive with the bench of commit 8c3e0b4. An abandoned
-  register access (`u_regfile.abandoned_q`, survivor 2) is equivalent at
-  every port: a reg reset clears the request level, which cannot rise again
-  for 140 ns, while a started access ends within 108 ns. The argument stands
-  in the specification's register port section. The held write unit of
+  allows 2% of the period (0.167 ns) either way. The ECO stage's setup
+  target and floor narrow the spread from below only: a route that gives
+  more than about +0.58 ns would still miss the record, and the release run
+  came within 0.027 ns of that bound. The stage's setup rounds on the
+  extraction have run only in a trial.
+- Two mutants survive. An abandoned register access
+  (`u_regfile.abandoned_q`, survivor 2) is equivalent at every port: a reg
+  reset clears the request level, which cannot rise again for 140 ns, while
+  a started access ends within 108 ns. The argument stands in the
+  specification's register port section. The held write unit of
   interpreter B (survivor 98) is caught by the collision assertion in
   `vtx_ptr_interp` at once, but the mutant check runs without assertions,
   and then the mutant only moves a status or store word by a cycle, which a
@@ -124,21 +116,26 @@ Known weaknesses:
   rate during 648-cycle add bursts and checks every add byte and the underrun
   flag. The lowest queue level, 6 of 8, was read with a probe in a copy of the
   bench, since the bench does not look inside the design.
-- The seven bench runs take 108 s together in the sign-off run of commit
-  55bc347 (118 s in that of commit dc4c4b2), over the 40 s aimed at. About 60% of it is bring-up, since three equal pointers must be
-  accepted before a slot is in service.
+- The seven bench runs take 76 s together in the release run (108 s in the
+  record run of commit 55bc347 on the machine of the earlier runs), over the
+  40 s aimed at. About 60% of it is bring-up, since three equal pointers must
+  be accepted before a slot is in service.
 - `scan_en` is held constant by case analysis in every mode, so static timing
   covers none of its edges. The controller simulation with routed delays
   covers the handover, and the interface requires a change no later than
   2 ns before a scan_clk rise.
+- The command's crossing check does not search shift mode, which only
+  shifts the chains. The scan flush of all eight chains on the final
+  netlist covers shift.
 - IR drop is static, with the supplies taken as ideal at the TopMetal1 pin
   shapes of each rail. The drop in the chip's own grid comes on top.
-- DRC runs without the kit's density rules, and the hand-off GDS holds
-  filler cells and no metal fill.
+- DRC runs without the kit's density rules and, for a release of this size,
+  without its extra rules, and the hand-off GDS holds filler cells and no
+  metal fill.
 - The ECO stage judges fanout with the timer, which counts antenna diodes as
   loads where sign-off does not, so it may repair a net that sign-off passes.
 - The Liberty models carry nominal delays, so a chip top must add the 5%
-  derate on the input arcs itself (up to 0.30 ns at the slow corner), and
+  derate on the input arcs itself (up to 0.31 ns at the slow corner), and
   their output hold is optimistic by up to 27 ps.
 - Electrical repair during timing-driven global placement adds 3,930
   buffers, the largest group after the tie cells; it was left as it is.
@@ -177,7 +174,7 @@ still does not repeat exactly from run to run (see the known weaknesses).
 |---|---|
 | `make test` | the test command: unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and placement, then `signoff run --early` on the placed database and the floorplan check with its bad cases |
 | `make place` | synthesis through detailed placement, with timing reports in every mode |
-| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases (about two and a half hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own after it |
+| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases (78 minutes in the release run, beside a second run of the same size; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own after it |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database, with the abstract check and the timing model comparison |
 | `make controller-sdf` | the clock controllers' pulse pairs with routed delays at the slow and fast corners |
 | `make fast-clocking` | every core_clk and pkt_clk register and SRAM clock pin traced to its controller |
