@@ -567,9 +567,9 @@ timing session with the block as a macro (its LEF and Liberty) and the same
 SDC gives the setup and hold slack of every port, and these must agree with
 the routed design's own figures within 2 ps on inputs and 35 ps on outputs.
 An output keeps one delay table per edge, fitted to the late path, so the
-model's output hold is optimistic by up to 27 ps at the slow corner and 9 ps
-at the fast one, which the 50 ps hold uncertainty of the specification
-covers. The model holds nominal delays, since its writer sets the timing
+model's output hold is optimistic by up to 29 ps at the slow corner and
+9 ps at the fast one in the release run, which the 50 ps hold uncertainty
+of the specification covers. The model holds nominal delays, since its writer sets the timing
 derates aside. Each model is written in an OpenROAD session of its own, with
 only its corner's Liberty and SPEF loaded, so that the fast model carries
 the fast corner's clock-to-output delays and no slow ones. The chip's own derate covers the clock-to-output arcs but not
@@ -624,7 +624,7 @@ The following items are open or known.
    * - timing model derates
      - The Liberty models carry nominal delays. The chip top must derate the
        input arcs itself, and the model's output hold is optimistic by up to
-       27 ps.
+       29 ps in the release run.
    * - metal fill
      - The GDS holds no metal or active fill, and DRC ran without the
        density rules.

@@ -47,7 +47,7 @@ last landed commit whose time is on record, e6cb51b.
 | Size | about 30,000 cells as placed | 36,522 placed and routed; 25,357 synthesized (23,052 logic) | release run of 3f386fb |
 | Clock controllers with routed delays | two pulses per trigger, no runt | 18 triggers per controller and corner, two pulses each, narrowest phase 3.982 ns | release run of 3f386fb |
 | Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes | release run of 3f386fb |
-| Continuous integration | 20 minutes | 13 min 7 s (787 s), passed | CI of e6cb51b |
+| Continuous integration | 20 minutes | 13 min 7 s (787 s), passed; `.ci/run` on a fresh clone with an empty HOME, 12 min 23 s, 6 of 6 passed | CI of e6cb51b; the latter of ea69dff |
 | Bench runs | 40 s | 76 s for the seven runs | release run of 3f386fb |
 
 ## Status
@@ -136,7 +136,7 @@ Known weaknesses:
   loads where sign-off does not, so it may repair a net that sign-off passes.
 - The Liberty models carry nominal delays, so a chip top must add the 5%
   derate on the input arcs itself (up to 0.31 ns at the slow corner), and
-  their output hold is optimistic by up to 27 ps.
+  their output hold is optimistic by up to 29 ps (release run, slow corner).
 - Electrical repair during timing-driven global placement adds 3,930
   buffers, the largest group after the tie cells; it was left as it is.
 - The ECO stage and the clock report each find the capture flip-flops of an
