@@ -204,7 +204,8 @@ check-routed-bad: $(FINAL)
 		> $(FLOW_DIR)/reports/routed_pin_edge.log 2>&1 || true
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
-own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad
+own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad \
+	interp-collision-bad
 
 # sign-off
 # The whole run of the command, then the project's own checks, netlist simulations and the

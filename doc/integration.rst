@@ -601,8 +601,9 @@ The following items are open or known.
    * - surviving mutants
      - Survivor 2 is equivalent at every port (argument in the
        specification). Survivor 20 is caught by test=workload from commit
-       8c3e0b4. Survivor 98 is caught by the collision assertion, which the
-       mutant check leaves out, and is open at the ports.
+       8c3e0b4. Survivor 98 is caught by the collision assertion and by the
+       interpreter's unit bench, which checks the macro ports, and is open
+       at the block's ports.
    * - missing J1 marker
      - A frame without its J1 marker makes its V1 markers count as J1
        markers, so the STS-1 aligns to a wrong position until the next J1

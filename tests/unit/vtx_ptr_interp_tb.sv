@@ -441,6 +441,22 @@ module vtx_ptr_interp_tb;
     end
   end
 
+  // the macros give no defined read data when a write meets a read of the same word
+  int reads_beside_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && peer_rd_en) begin
+      if ((side[1].stat_wr_en && side[1].stat_wr_addr == peer_rd_addr)
+          || (side[1].es_lo_wr_en && side[1].es_lo_wr_addr == peer_rd_addr)
+          || (side[1].es_hi_wr_en && side[1].es_hi_wr_addr == peer_rd_addr)) begin
+        fail($sformatf("a write meets the generator's read of word %0d", peer_rd_addr));
+      end
+      if (side[1].stat_wr_en || side[1].es_lo_wr_en || side[1].es_hi_wr_en) begin
+        reads_beside_writes++;
+      end
+    end
+  end
+
   // write unit cases met in the copy with generator reads
   int held_writes = 0;
   int merges = 0;
@@ -607,7 +623,8 @@ module vtx_ptr_interp_tb;
     end
     $display("%0d multiframes, %0d V5 bytes, %0d LOP events", multiframe, v5_count, lop_event_count[0]);
     $display("write unit: %0d new writes held, %0d merges, %0d held units written", new_writes_held, merges, held_writes);
-    if (new_writes_held == 0 || merges == 0 || held_writes == 0) begin
+    $display("generator reads beside a write of another word: %0d", reads_beside_writes);
+    if (new_writes_held == 0 || merges == 0 || held_writes == 0 || reads_beside_writes == 0) begin
       fail("a write unit case was never met");
     end
     if (errors == 0) begin

@@ -70,7 +70,9 @@ Three release runs of earlier commits had failed on the record alone
 figure that the record did not hold and two on setup, against a record that
 had come from another route. The ECO stage's setup target and floor
 (commit 55bc347) and the record renewed from its run closed that. Commits
-after 3f386fb change only documents.
+after 3f386fb change documents and add a check to the interpreter's unit
+bench with its bad case. They touch neither the RTL, the constraints, the
+flow nor the top-level bench.
 
 The RTL changed once after the freeze at commit 2000018: the interpreter no
 longer decodes a V2 whose V1 it has not seen since alignment (commit
@@ -97,12 +99,22 @@ Known weaknesses:
   (`u_regfile.abandoned_q`, survivor 2) is equivalent at every port: a reg
   reset clears the request level, which cannot rise again for 140 ns, while
   a started access ends within 108 ns. The argument stands in the
-  specification's register port section. The held write unit of
-  interpreter B (survivor 98) is caught by the collision assertion in
-  `vtx_ptr_interp` at once, but the mutant check runs without assertions,
-  and then the mutant only moves a status or store word by a cycle, which a
-  reader may see anyway. A port-level check would need a status read timed
-  to the cycle of a write; the one tried did not reach it.
+  specification's register port section. Survivor 98 inverts
+  `write_trib_q == peer_rd_addr` in interpreter B, so that its write unit
+  sends a write in the cycle when it meets the generator's read of the same
+  word and holds every other write for one cycle. The kit's behavioural
+  macro model returns the old word when the two ports meet, which is what
+  the interface requires of the block, and the delayed writes land in a
+  later cycle, which the interface allows. A test at the block's ports
+  would need the cycle of the interpreter's write, which the interface does
+  not give, and the top-level bench does not look inside the design, so the
+  command's mutant check still counts it. The macros themselves give no
+  defined read data when the ports meet. The interpreter's unit bench
+  checks the macro ports for a write that meets the read in its own code
+  and fails on this mutant with the RTL's assertions left out
+  (`make interp-collision-bad`, which `make signoff` runs). Run on the
+  commit that added it, it gave 1,541 errors, the first `a write meets the
+  generator's read of word 21`.
 - A missing J1 marker makes the V1 markers of that frame count as J1
   markers, so the STS-1 re-aligns to a wrong position until the next J1
   marker. The specification gives the J1 marker in every frame.
@@ -181,5 +193,6 @@ still does not repeat exactly from run to run (see the known weaknesses).
 | `make buffer-breakdown` | buffers and delay cells by cause and by the stage that added them |
 | `tests/run_bench.sh [run ...]` | the top-level testbench alone, under Verilator |
 | `scripts/run_unit_tests.sh` | the unit benches |
+| `make interp-collision-bad` | the interpreter's unit bench on a copy whose write unit meets the generator's reads, which must fail |
 
 Build products go to `build/`, which may be a link to a cache folder.
