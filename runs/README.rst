@@ -163,6 +163,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 680,699 um2, 55.7%
+   * - `Run after release 1.0 <signoff_0ee3e88.rst>`_ (commit 0ee3e88, interpreter unit bench check added)
+     - GDS after the ECO stage, whole sign-off, SIGNOFF PASS, and ``make handoff``
+     - +0.460 ns
+     - \-
+     - 0
+     - +0.021 ns (capture)
+     - 0
+     - 0
+     - 680,932 um2, 55.7%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -47,7 +47,7 @@ last landed commit whose time is on record, e6cb51b.
 | Size | about 30,000 cells as placed | 36,522 placed and routed; 25,357 synthesized (23,052 logic) | release run of 3f386fb |
 | Clock controllers with routed delays | two pulses per trigger, no runt | 18 triggers per controller and corner, two pulses each, narrowest phase 3.982 ns | release run of 3f386fb |
 | Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes | release run of 3f386fb |
-| Continuous integration | 20 minutes | 13 min 7 s (787 s), passed; `.ci/run` on a fresh clone with an empty HOME, 12 min 23 s, 6 of 6 passed | CI of e6cb51b; the latter of ea69dff |
+| Continuous integration | 20 minutes | 13 min 7 s (787 s), passed; `.ci/run` on a fresh clone with an empty HOME, 12 min 37 s, 6 of 6 passed | CI of e6cb51b; the latter of 0ee3e88 |
 | Bench runs | 40 s | 76 s for the seven runs | release run of 3f386fb |
 
 ## Status
@@ -72,7 +72,10 @@ had come from another route. The ECO stage's setup target and floor
 (commit 55bc347) and the record renewed from its run closed that. Commits
 after 3f386fb change documents and add a check to the interpreter's unit
 bench with its bad case. They touch neither the RTL, the constraints, the
-flow nor the top-level bench.
+flow nor the top-level bench. A whole `make signoff` and `make handoff` of
+commit 0ee3e88 on a fresh clone also gave SIGNOFF PASS, with +0.460 ns of
+setup from yet another detailed route, and its new bad case failed as it
+must (`runs/signoff_0ee3e88.rst`).
 
 The RTL changed once after the freeze at commit 2000018: the interpreter no
 longer decodes a V2 whose V1 it has not seen since alignment (commit
@@ -87,7 +90,8 @@ Known weaknesses:
 - Detailed routing does not repeat exactly at the pinned eight threads. The
   two clones of the release run routed differently from the first pass on
   (881 and 878 violations at 30%), and ended at +0.550 and +0.540 ns of
-  setup. Six clean-checkout runs of one global route on the machine of the
+  setup, and the run of commit 0ee3e88, with the same RTL and flow, at
+  +0.460 ns. Six clean-checkout runs of one global route on the machine of the
   earlier runs ended in four different routes, at +0.200 to +0.441 ns after
   the ECO stage of that time (`runs/release_run_e6cb51b.rst`). The record
   allows 2% of the period (0.167 ns) either way. The ECO stage's setup
@@ -112,8 +116,8 @@ Known weaknesses:
   defined read data when the ports meet. The interpreter's unit bench
   checks the macro ports for a write that meets the read in its own code
   and fails on this mutant with the RTL's assertions left out
-  (`make interp-collision-bad`, which `make signoff` runs). Run on the
-  commit that added it, it gave 1,541 errors, the first `a write meets the
+  (`make interp-collision-bad`, which `make signoff` runs). In the run of
+  commit 0ee3e88 it gave 1,541 errors, the first `a write meets the
   generator's read of word 21`.
 - A missing J1 marker makes the V1 markers of that frame count as J1
   markers, so the STS-1 re-aligns to a wrong position until the next J1
