@@ -211,6 +211,7 @@ module khamsin_vtx #(
   ) u_rx_a (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .in_en(pa_en),
     .in_data(pa_data),
@@ -259,6 +260,7 @@ module khamsin_vtx #(
   ) u_interp_a (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .sweep_addr(sweep_addr),
     .in_valid(rx_a_valid),
@@ -354,6 +356,7 @@ module khamsin_vtx #(
   ) u_rx_b (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .in_en(pb_en),
     .in_data(pb_data),
@@ -402,6 +405,7 @@ module khamsin_vtx #(
   ) u_interp_b (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .sweep_addr(sweep_addr),
     .in_valid(rx_b_valid),
@@ -508,6 +512,7 @@ module khamsin_vtx #(
   ) u_gen (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .sweep_addr(sweep_addr),
     .size_add(size_add),
@@ -584,6 +589,7 @@ module khamsin_vtx #(
   vtx_add_timing u_add_timing (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .add_en(add_en),
     .add_pl(add_pl),

@@ -1,6 +1,7 @@
 module vtx_add_timing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic        add_en,
   input  logic        add_pl,

@@ -5,6 +5,7 @@ module vtx_ptr_gen
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic [8:0]  sweep_addr,
   input  logic [83:0] size_add,

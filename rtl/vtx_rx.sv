@@ -5,6 +5,7 @@ module vtx_rx
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic        in_en,
   input  logic [7:0]  in_data,

@@ -42,7 +42,7 @@ module vtx_add_tb;
   logic underrun_event;
 
   vtx_add_timing u_timing (
-    .clk, .rst_n, .sweep_active, .add_en, .add_pl, .add_c1j1v1,
+    .clk, .rst_n, .scan_en, .sweep_active, .add_en, .add_pl, .add_c1j1v1,
     .start_valid, .start_sts, .start_row, .start_col, .start_phase, .sts_active,
     .flush_valid, .flush_sts, .out_valid, .out_pop, .out_sts, .out_fill, .align_event
   );

@@ -25,6 +25,7 @@ module vtx_ptr_gen_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic sweep_active = 1'b0;
   logic [8:0] sweep_addr = '0;
   logic [83:0] size_add = '0;

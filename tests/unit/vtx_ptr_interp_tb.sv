@@ -59,6 +59,7 @@ module vtx_ptr_interp_tb;
     vtx_ptr_interp dut (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .sweep_active(sweep_active),
       .sweep_addr(sweep_addr),
       .in_valid(in_valid),

@@ -10,6 +10,7 @@ module vtx_rx_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        sweep_active = 1'b1;
   logic        in_en = 1'b0;
   logic [7:0]  in_data = '0;
