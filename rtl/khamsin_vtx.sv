@@ -118,6 +118,7 @@ module khamsin_vtx #(
   logic [83:0] size_a;
   logic [83:0] size_b;
   logic [83:0] size_add;
+  logic [2:0]  size_written;
   logic [11:0] align_event_a;
   logic [11:0] align_event_b;
   logic [11:0] align_event_add;
@@ -177,6 +178,7 @@ module khamsin_vtx #(
     .size_a(size_a),
     .size_b(size_b),
     .size_add(size_add),
+    .size_written(size_written),
     .align_event_a(align_event_a),
     .align_event_b(align_event_b),
     .align_event_add(align_event_add),
@@ -218,6 +220,7 @@ module khamsin_vtx #(
     .in_pl(pa_pl),
     .in_c1j1v1(pa_c1j1v1),
     .size_req(size_a),
+    .size_written(size_written[0]),
     .out_valid(rx_a_valid),
     .out_reinit(rx_a_reinit),
     .out_kind(rx_a_kind),
@@ -363,6 +366,7 @@ module khamsin_vtx #(
     .in_pl(pb_pl),
     .in_c1j1v1(pb_c1j1v1),
     .size_req(size_b),
+    .size_written(size_written[1]),
     .out_valid(rx_b_valid),
     .out_reinit(rx_b_reinit),
     .out_kind(rx_b_kind),
@@ -516,6 +520,7 @@ module khamsin_vtx #(
     .sweep_active(sweep_active),
     .sweep_addr(sweep_addr),
     .size_add(size_add),
+    .size_written(size_written[2]),
     .start_valid(start_valid),
     .start_sts(start_sts),
     .start_row(start_row),

@@ -50,10 +50,10 @@ module vtx_add_timing (
   // spe bytes are ignored until the first frame marker has set the count
   logic [3:0] count_q;
   logic framed_q;
-  logic [3:0] row_q [StsCount];
-  logic [6:0] col_q [StsCount];
-  logic [1:0] phase_q [StsCount];
-  logic [3:0] wait_q [StsCount];
+  logic [3:0] entry_row [StsCount];
+  logic [6:0] entry_col [StsCount];
+  logic [1:0] entry_phase [StsCount];
+  logic [3:0] entry_wait [StsCount];
   logic [11:0] j1_seen_q;
   logic [11:0] v1_seen_q;
   logic [11:0] j1_frame_q;
@@ -91,6 +91,7 @@ module vtx_add_timing (
   logic [3:0] row_held_q;
   logic [6:0] col_held_q;
   logic [1:0] phase_held_q;
+  logic [3:0] wait_held_q;
   logic [3:0] next_wait;
   logic [7:0] start_col_sum;
   logic [3:0] begin_row;
@@ -102,10 +103,10 @@ module vtx_add_timing (
   assign spe_byte = en_q & pl_q & framed_q & ~sweep_active;
   assign sts = frame_marker ? 4'd0 : count_q;
 
-  assign row = row_q[sts];
-  assign col = col_q[sts];
-  assign phase = phase_q[sts];
-  assign wait_count = wait_q[sts];
+  assign row = entry_row[sts];
+  assign col = entry_col[sts];
+  assign phase = entry_phase[sts];
+  assign wait_count = entry_wait[sts];
   assign aligned = j1_seen_q[sts] & v1_seen_q[sts];
 
   // marker classification
@@ -177,12 +178,6 @@ module vtx_add_timing (
       j1_seen_q <= '0;
       v1_seen_q <= '0;
       j1_frame_q <= '0;
-      for (int s = 0; s < StsCount; s++) begin
-        row_q[s] <= 4'd0;
-        col_q[s] <= 7'd0;
-        phase_q[s] <= 2'd0;
-        wait_q[s] <= 4'd0;
-      end
     end else begin
       if (en_q && !sweep_active) begin
         count_q <= (sts == LastSts) ? 4'd0 : sts + 4'd1;
@@ -197,23 +192,17 @@ module vtx_add_timing (
       end else if (spe_byte) begin
         j1_seen_q[sts] <= j1_next;
         v1_seen_q[sts] <= v1_next;
-        wait_q[sts] <= next_wait;
         if (j1_marker) begin
           j1_frame_q[sts] <= 1'b1;
         end else if (row != 4'd0 || at_origin) begin
           j1_frame_q[sts] <= 1'b0;
         end
       end
-      if (update_q) begin
-        row_q[sts_q] <= next_row;
-        col_q[sts_q] <= next_col;
-        phase_q[sts_q] <= next_phase;
-      end
     end
   end
 
-  // the position is written back a cycle later, which is safe because an entry
-  // recurs only every 12 enabled bytes
+  // position and wait count are written back a cycle later, which is safe because an
+  // entry recurs only every 12 enabled bytes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_q <= 1'b0;
@@ -223,6 +212,7 @@ module vtx_add_timing (
       row_held_q <= 4'd0;
       col_held_q <= 7'd0;
       phase_held_q <= 2'd0;
+      wait_held_q <= 4'd0;
     end else begin
       update_q <= spe_byte;
       restart_q <= restart;
@@ -231,7 +221,43 @@ module vtx_add_timing (
       row_held_q <= current_row;
       col_held_q <= current_col;
       phase_held_q <= current_phase;
+      wait_held_q <= next_wait;
     end
+  end
+
+  // table entries, one gated clock each
+  for (genvar s = 0; s < StsCount; s++) begin : g_entry
+    logic entry_clk;
+    logic [3:0] row_q;
+    logic [6:0] col_q;
+    logic [1:0] phase_q;
+    logic [3:0] wait_q;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (update_q && sts_q == 4'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_q <= 4'd0;
+        col_q <= 7'd0;
+        phase_q <= 2'd0;
+        wait_q <= 4'd0;
+      end else begin
+        row_q <= next_row;
+        col_q <= next_col;
+        phase_q <= next_phase;
+        wait_q <= wait_held_q;
+      end
+    end
+
+    assign entry_row[s] = row_q;
+    assign entry_col[s] = col_q;
+    assign entry_phase[s] = phase_q;
+    assign entry_wait[s] = wait_q;
   end
 
   assign sts_active = j1_seen_q & v1_seen_q;

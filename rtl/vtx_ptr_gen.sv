@@ -9,6 +9,7 @@ module vtx_ptr_gen
   input  logic        sweep_active,
   input  logic [8:0]  sweep_addr,
   input  logic [83:0] size_add,
+  input  logic        size_written,
   input  logic        start_valid,
   input  logic [3:0]  start_sts,
   input  logic [3:0]  start_row,
@@ -190,36 +191,46 @@ module vtx_ptr_gen
     end
   end
 
-  // position table
+  // position table, one gated clock per entry
   // an entry advances in the cycle after its issue, when the rotation already skips it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < StsCount; s++) begin
-        table_row[s] <= 4'd0;
-        table_col[s] <= 7'd0;
-        table_phase[s] <= 2'd0;
-      end
-    end else begin
-      for (int s = 0; s < StsCount; s++) begin
-        if (start_valid && start_sts == 4'(s)) begin
-          table_row[s] <= start_row;
-          table_col[s] <= start_col;
-          table_phase[s] <= start_phase;
-        end else if (issued_q[s]) begin
-          if (table_col[s] != LastColumn) begin
-            table_col[s] <= table_col[s] + 7'd1;
-          end else begin
-            table_col[s] <= 7'd0;
-            if (table_row[s] != LastRow) begin
-              table_row[s] <= table_row[s] + 4'd1;
-            end else begin
-              table_row[s] <= 4'd0;
-              table_phase[s] <= table_phase[s] + 2'd1;
-            end
-          end
+  for (genvar s = 0; s < StsCount; s++) begin : g_table
+    logic entry_clk;
+    logic [3:0] table_row_q;
+    logic [6:0] table_col_q;
+    logic [1:0] table_phase_q;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (starting[s] | issued_q[s]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        table_row_q <= 4'd0;
+        table_col_q <= 7'd0;
+        table_phase_q <= 2'd0;
+      end else if (starting[s]) begin
+        table_row_q <= start_row;
+        table_col_q <= start_col;
+        table_phase_q <= start_phase;
+      end else if (table_col_q != LastColumn) begin
+        table_col_q <= table_col_q + 7'd1;
+      end else begin
+        table_col_q <= 7'd0;
+        if (table_row_q != LastRow) begin
+          table_row_q <= table_row_q + 4'd1;
+        end else begin
+          table_row_q <= 4'd0;
+          table_phase_q <= table_phase_q + 2'd1;
         end
       end
     end
+
+    assign table_row[s] = table_row_q;
+    assign table_col[s] = table_col_q;
+    assign table_phase[s] = table_phase_q;
   end
 
   logic [3:0] row_s0;
@@ -531,6 +542,41 @@ module vtx_ptr_gen
       valid_s5 <= 1'b0;
       token_s5 <= 1'b0;
       read_s5 <= 1'b0;
+      a_rd_en <= 1'b0;
+      a_rd_addr <= 9'd0;
+      b_rd_en <= 1'b0;
+      b_rd_addr <= 9'd0;
+    end else begin
+      valid_s5 <= valid_s4;
+      token_s5 <= token_s4;
+      read_s5 <= read_s4;
+      a_rd_en <= (read_s4 && entry_valid && !entry_port) || (token_s4 && read_sel_q == 2'd1);
+      a_rd_addr <= token_s4 ? read_addr_q : entry_trib;
+      b_rd_en <= (read_s4 && entry_valid && entry_port) || (token_s4 && read_sel_q == 2'd2);
+      b_rd_addr <= token_s4 ? read_addr_q : entry_trib;
+    end
+  end
+
+  // stage 5 data, clocked by a position or a register read token
+  logic stage5_clk;
+  logic stage5_word_clk;
+
+  vtx_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid_s4 | token_s4),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  vtx_clock_gate u_stage5_word_gate (
+    .clk         (clk),
+    .enable      (valid_s4 | token_s4),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_word_clk)
+  );
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sts_s5 <= 4'd0;
       epoch_s5 <= 1'b0;
       row_s5 <= 4'd0;
@@ -542,14 +588,7 @@ module vtx_ptr_gen
       opportunity_s5 <= 1'b0;
       offset_s5 <= 8'd0;
       slot_s5 <= 9'd0;
-      a_rd_en <= 1'b0;
-      a_rd_addr <= 9'd0;
-      b_rd_en <= 1'b0;
-      b_rd_addr <= 9'd0;
     end else begin
-      valid_s5 <= valid_s4;
-      token_s5 <= token_s4;
-      read_s5 <= read_s4;
       sts_s5 <= sts_s4;
       epoch_s5 <= epoch_s4;
       row_s5 <= row_s4;
@@ -561,14 +600,10 @@ module vtx_ptr_gen
       opportunity_s5 <= opportunity_s4;
       offset_s5 <= offset_s4;
       slot_s5 <= slot_s4;
-      a_rd_en <= (read_s4 && entry_valid && !entry_port) || (token_s4 && read_sel_q == 2'd1);
-      a_rd_addr <= token_s4 ? read_addr_q : entry_trib;
-      b_rd_en <= (read_s4 && entry_valid && entry_port) || (token_s4 && read_sel_q == 2'd2);
-      b_rd_addr <= token_s4 ? read_addr_q : entry_trib;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage5_word_clk) begin
     connection_s5 <= connection_word_t'(cfg_rd_data);
     state_s5 <= state_word_t'(state_rd_data);
   end
@@ -613,6 +648,55 @@ module vtx_ptr_gen
       valid_s6 <= 1'b0;
       token_s6 <= 1'b0;
       read_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
+      token_s7 <= 1'b0;
+      read_s7 <= 1'b0;
+    end else begin
+      valid_s6 <= valid_s5;
+      token_s6 <= token_s5;
+      read_s6 <= read_s5;
+      valid_s7 <= valid_s6;
+      token_s7 <= token_s6;
+      read_s7 <= read_s6;
+    end
+  end
+
+  // stage 6 and 7 data, clocked by a position or a register read token
+  logic stage6_clk;
+  logic stage6_word_clk;
+  logic stage7_clk;
+  logic stage7_word_clk;
+
+  vtx_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid_s5 | token_s5),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  vtx_clock_gate u_stage6_word_gate (
+    .clk         (clk),
+    .enable      (valid_s5 | token_s5),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_word_clk)
+  );
+
+  vtx_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (valid_s6 | token_s6),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  vtx_clock_gate u_stage7_word_gate (
+    .clk         (clk),
+    .enable      (valid_s6 | token_s6),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_word_clk)
+  );
+
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sts_s6 <= 4'd0;
       epoch_s6 <= 1'b0;
       row_s6 <= 4'd0;
@@ -624,9 +708,28 @@ module vtx_ptr_gen
       opportunity_s6 <= 1'b0;
       offset_s6 <= 8'd0;
       slot_s6 <= 9'd0;
-      valid_s7 <= 1'b0;
-      token_s7 <= 1'b0;
-      read_s7 <= 1'b0;
+    end else begin
+      sts_s6 <= sts_s5;
+      epoch_s6 <= epoch_s5;
+      row_s6 <= row_s5;
+      phase_s6 <= phase_s5;
+      class_s6 <= class_s5;
+      size_s6 <= size_s5;
+      unequipped_s6 <= unequipped_s5;
+      vbyte_s6 <= vbyte_s5;
+      opportunity_s6 <= opportunity_s5;
+      offset_s6 <= offset_s5;
+      slot_s6 <= slot_s5;
+    end
+  end
+
+  always_ff @(posedge stage6_word_clk) begin
+    connection_s6 <= connection_s5;
+    state_s6 <= state_s5;
+  end
+
+  always_ff @(posedge stage7_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sts_s7 <= 4'd0;
       epoch_s7 <= 1'b0;
       row_s7 <= 4'd0;
@@ -639,23 +742,6 @@ module vtx_ptr_gen
       offset_s7 <= 8'd0;
       slot_s7 <= 9'd0;
     end else begin
-      valid_s6 <= valid_s5;
-      token_s6 <= token_s5;
-      read_s6 <= read_s5;
-      sts_s6 <= sts_s5;
-      epoch_s6 <= epoch_s5;
-      row_s6 <= row_s5;
-      phase_s6 <= phase_s5;
-      class_s6 <= class_s5;
-      size_s6 <= size_s5;
-      unequipped_s6 <= unequipped_s5;
-      vbyte_s6 <= vbyte_s5;
-      opportunity_s6 <= opportunity_s5;
-      offset_s6 <= offset_s5;
-      slot_s6 <= slot_s5;
-      valid_s7 <= valid_s6;
-      token_s7 <= token_s6;
-      read_s7 <= read_s6;
       sts_s7 <= sts_s6;
       epoch_s7 <= epoch_s6;
       row_s7 <= row_s6;
@@ -670,9 +756,7 @@ module vtx_ptr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    connection_s6 <= connection_s5;
-    state_s6 <= state_s5;
+  always_ff @(posedge stage7_word_clk) begin
     connection_s7 <= connection_s6;
     state_s7 <= state_s6;
   end
@@ -706,6 +790,41 @@ module vtx_ptr_gen
       valid_s8 <= 1'b0;
       token_s8 <= 1'b0;
       read_s8 <= 1'b0;
+    end else begin
+      valid_s8 <= valid_s7;
+      token_s8 <= token_s7;
+      read_s8 <= read_s7;
+    end
+  end
+
+  // stage 8 data, clocked by a position or a register read token
+  logic stage8_clk;
+  logic stage8_word_clk;
+  logic stage8_store_clk;
+
+  vtx_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid_s7 | token_s7),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  vtx_clock_gate u_stage8_word_gate (
+    .clk         (clk),
+    .enable      (valid_s7 | token_s7),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_word_clk)
+  );
+
+  vtx_clock_gate u_stage8_store_gate (
+    .clk         (clk),
+    .enable      (valid_s7 | token_s7),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_store_clk)
+  );
+
+  always_ff @(posedge stage8_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sts_s8 <= 4'd0;
       epoch_s8 <= 1'b0;
       row_s8 <= 4'd0;
@@ -718,9 +837,6 @@ module vtx_ptr_gen
       offset_s8 <= 8'd0;
       slot_s8 <= 9'd0;
     end else begin
-      valid_s8 <= valid_s7;
-      token_s8 <= token_s7;
-      read_s8 <= read_s7;
       sts_s8 <= sts_s7;
       epoch_s8 <= epoch_s7;
       row_s8 <= row_s7;
@@ -735,10 +851,16 @@ module vtx_ptr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage8_clk) begin
+    status_s8 <= source_b ? b_stat_rd_data : a_stat_rd_data;
+  end
+
+  always_ff @(posedge stage8_word_clk) begin
     connection_s8 <= connection_s7;
     state_s8 <= state_s7;
-    status_s8 <= source_b ? b_stat_rd_data : a_stat_rd_data;
+  end
+
+  always_ff @(posedge stage8_store_clk) begin
     store_s8 <= source_b ? {b_es_hi_rd_data, b_es_lo_rd_data} : {a_es_hi_rd_data, a_es_lo_rd_data};
   end
 
@@ -1020,20 +1142,49 @@ module vtx_ptr_gen
   // group size changes, lowest differing group first
   logic [83:0] size_difference;
   logic [83:0] size_difference_q;
+  logic [11:0] sts_difference;
   logic [11:0] sts_difference_q;
 
   assign size_difference = (size_used_q ^ size_add) & Handled;
 
+  always_comb begin
+    for (int s = 0; s < StsCount; s++) begin
+      sts_difference[s] = |size_difference[7 * s +: 7];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_difference_q <= '0;
       sts_difference_q <= '0;
     end else begin
-      size_difference_q <= size_difference;
-      for (int s = 0; s < StsCount; s++) begin
-        sts_difference_q[s] <= |size_difference[7 * s +: 7];
+      sts_difference_q <= sts_difference;
+    end
+  end
+
+  // a difference changes only after a size write or a group's size switch at clear_last, and
+  // both halves of the copy are clocked in the cycle after either
+  logic cleared_q;
+
+  for (genvar half = 0; half < 2; half++) begin : g_size_difference
+    logic difference_clk;
+    logic [41:0] difference_q;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (size_written || cleared_q),
+      .test_enable (scan_en),
+      .gated_clk   (difference_clk)
+    );
+
+    always_ff @(posedge difference_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        difference_q <= '0;
+      end else begin
+        difference_q <= size_difference[42 * half +: 42];
       end
     end
+
+    assign size_difference_q[42 * half +: 42] = difference_q;
   end
 
   logic [3:0] first_sts;
@@ -1129,20 +1280,60 @@ module vtx_ptr_gen
     end
   end
 
-  // groups that are never served take the register's size at once
+  // size switch seen by the difference copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_used_q <= '0;
+      cleared_q <= 1'b0;
     end else begin
-      for (int g = 0; g < 84; g++) begin
-        if (!Handled[g]) begin
-          size_used_q[g] <= size_add[g];
-        end else if (clear_last && clear_group_q == 7'(g)) begin
-          size_used_q[g] <= !size_used_q[g];
+      cleared_q <= clear_last;
+    end
+  end
+
+  // size copy of the served groups in two halves, each bit with its own select
+  // the gates open while the last slot of a group waits for its clear, a superset of
+  // clear_last that comes straight from flops
+  logic clearing_last_slot;
+  logic [83:0] served_size;
+  logic [83:0] unserved_size_q;
+
+  assign clearing_last_slot = clearing_q && clear_vt_q == 2'd3;
+
+  for (genvar half = 0; half < 2; half++) begin : g_size_used
+    logic used_clk;
+    logic [41:0] used_q;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clearing_last_slot),
+      .test_enable (scan_en),
+      .gated_clk   (used_clk)
+    );
+
+    always_ff @(posedge used_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        used_q <= '0;
+      end else begin
+        for (int g = 0; g < 42; g++) begin
+          if (Handled[42 * half + g] && clear_last && clear_group_q == 7'(42 * half + g)) begin
+            used_q[g] <= !used_q[g];
+          end
         end
       end
     end
+
+    assign served_size[42 * half +: 42] = used_q;
   end
+
+  // groups that are never served take the register's size at once, on the free clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unserved_size_q <= '0;
+    end else begin
+      unserved_size_q <= size_add & ~Handled;
+    end
+  end
+
+  assign size_used_q = (served_size & Handled) | unserved_size_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

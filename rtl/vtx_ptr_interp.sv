@@ -86,7 +86,17 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate takes in_valid, a receiver flop, rather than the decoded item
+  logic fetch_clock;
+
+  vtx_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
     fetch_trib_q <= in_trib;
     fetch_phase_q <= in_phase;
     fetch_index_q <= in_index;
@@ -140,7 +150,16 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic wait_clock;
+
+  vtx_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (fetch_byte_q || fetch_reinit_q),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clock)
+  );
+
+  always_ff @(posedge wait_clock) begin
     wait_init_q <= fetch_init;
     wait_trib_q <= fetch_trib_q;
     wait_size_q <= fetch_size_q;
@@ -178,7 +197,16 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic decode_clock;
+
+  vtx_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (wait_byte_q || wait_reinit_q),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     decode_init_q <= wait_init_q;
     decode_trib_q <= wait_trib_q;
     decode_size_q <= wait_size_q;
@@ -312,7 +340,28 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // update stage on two gated clocks
+  logic update_load;
+  logic update_fields_clock;
+  logic update_pointer_clock;
+
+  assign update_load = decode_byte_q || decode_reinit_q;
+
+  vtx_clock_gate u_update_fields_gate (
+    .clk         (clk),
+    .enable      (update_load),
+    .test_enable (scan_en),
+    .gated_clk   (update_fields_clock)
+  );
+
+  vtx_clock_gate u_update_pointer_gate (
+    .clk         (clk),
+    .enable      (update_load),
+    .test_enable (scan_en),
+    .gated_clk   (update_pointer_clock)
+  );
+
+  always_ff @(posedge update_fields_clock) begin
     update_trib_q <= decode_trib_q;
     update_size_q <= decode_size_q;
     update_present_q <= decode_present_q;
@@ -323,10 +372,13 @@ module vtx_ptr_interp
     update_v4_q <= decode_v4_q;
     update_spe_q <= decode_spe_q;
     update_opportunity_q <= decode_opportunity_q;
-    update_context_q <= context_word;
     update_v1_class_q <= v1_class;
     update_indication_q <= indication;
     update_value_q <= pointer_value[7:0];
+  end
+
+  always_ff @(posedge update_pointer_clock) begin
+    update_context_q <= context_word;
     update_equal_candidate_q <= equal_candidate;
     update_v5_q <= decode_offset_q == context_word.active_pointer;
     // V3 counts as offset N - 1 under the decremented pointer, which matches when the old pointer is N
@@ -506,10 +558,34 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write stage on two gated clocks
+  logic write_load;
+  logic write_word_clock;
+  logic write_store_clock;
+
+  assign write_load = update_byte_q || update_reinit_q;
+
+  vtx_clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_word_clock)
+  );
+
+  vtx_clock_gate u_write_store_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_store_clock)
+  );
+
+  always_ff @(posedge write_word_clock) begin
     write_trib_q <= update_trib_q;
     write_context_q <= next_context;
     write_status_q <= status_word;
+  end
+
+  always_ff @(posedge write_store_clock) begin
     write_status_mask_q <= status_mask;
     write_byte_q <= update_data_q;
     write_lanes_q <= store_write ? lane_select : 8'd0;
@@ -653,14 +729,36 @@ module vtx_ptr_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!sweep_active) begin
-      held_addr_q <= hold_addr;
-      held_status_q <= hold_status;
-      held_status_mask_q <= hold_status_mask;
-      held_store_q <= hold_store;
-      held_lanes_q <= hold_lanes;
-    end
+  // held unit on two gated clocks
+  logic held_load;
+  logic held_status_clock;
+  logic held_store_clock;
+
+  assign held_load = (write_unit_q || held_valid_q) && !sweep_active;
+
+  vtx_clock_gate u_held_status_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_status_clock)
+  );
+
+  vtx_clock_gate u_held_store_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_store_clock)
+  );
+
+  always_ff @(posedge held_status_clock) begin
+    held_addr_q <= hold_addr;
+    held_status_q <= hold_status;
+    held_status_mask_q <= hold_status_mask;
+    held_lanes_q <= hold_lanes;
+  end
+
+  always_ff @(posedge held_store_clock) begin
+    held_store_q <= hold_store;
   end
 
   // memory write ports

@@ -18,6 +18,7 @@ module vtx_regfile #(
   output logic [83:0] size_a,
   output logic [83:0] size_b,
   output logic [83:0] size_add,
+  output logic [2:0]  size_written,
   input  logic [11:0] align_event_a,
   input  logic [11:0] align_event_b,
   input  logic [11:0] align_event_add,
@@ -218,12 +219,19 @@ module vtx_regfile #(
   assign ack_level = ack_level_q;
 
   // held request copied on start, stable while the access runs
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_we_q <= hold_we;
-      access_addr_q <= hold_addr;
-      access_wdata_q <= hold_wdata;
-    end
+  logic access_clock;
+
+  vtx_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_we_q <= hold_we;
+    access_addr_q <= hold_addr;
+    access_wdata_q <= hold_wdata;
   end
 
   // read data
@@ -252,7 +260,21 @@ module vtx_regfile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate opens in both states that can end a read, and each bit keeps its hold behind it,
+  // because the exact load condition is too deep for a gate enable
+  logic read_state;
+  logic read_clock;
+
+  assign read_state = state_q == EXECUTE || state_q == MEM_READ;
+
+  vtx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_state),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (state_q == EXECUTE && !access_we_q && !mem_read) begin
       core_rdata_q <= register_rdata;
     end else if (state_q == MEM_READ && mem_rd_done) begin
@@ -359,6 +381,20 @@ module vtx_regfile #(
       end
     end
   end
+
+  // size write strobes, high in the first cycle of a new size word
+  // they open the size-copy gates of the receivers and the generator
+  logic [2:0] size_written_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_written_q <= '0;
+    end else begin
+      size_written_q <= {|size_write[8:6], |size_write[5:3], |size_write[2:0]};
+    end
+  end
+
+  assign size_written = size_written_q;
 
   assign size_a = {size_word[2][19:0], size_word[1], size_word[0]};
   assign size_b = {size_word[5][19:0], size_word[4], size_word[3]};

@@ -12,6 +12,7 @@ module vtx_rx
   input  logic        in_pl,
   input  logic        in_c1j1v1,
   input  logic [83:0] size_req,
+  input  logic        size_written,
   output logic        out_valid,
   output logic        out_reinit,
   output logic [2:0]  out_kind,
@@ -143,7 +144,16 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic counted_clock;
+
+  vtx_clock_gate u_counted_gate (
+    .clk         (clk),
+    .enable      (port_en_q),
+    .test_enable (scan_en),
+    .gated_clk   (counted_clock)
+  );
+
+  always_ff @(posedge counted_clock) begin
     counted_sts_q <= this_sts;
     counted_pl_q <= port_pl_q;
     counted_marker_q <= port_marker_q;
@@ -168,16 +178,39 @@ module vtx_rx
 
   assign size_difference = (effective_size_q ^ size_req) & HANDLED;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      size_difference_q <= '0;
-      sts_difference_q <= '0;
-    end else begin
-      size_difference_q <= size_difference;
-      for (int sts = 0; sts < 12; sts++) begin
-        sts_difference_q[sts] <= |size_difference[7 * sts +: 7];
+  // differences in two halves of six sts-1s, one gated clock each
+  // a difference changes only after a size write or the sequencer's own size update, and the
+  // gates open in the cycle after either
+  logic size_updated_q;
+
+  for (genvar half = 0; half < 2; half++) begin : g_difference
+    localparam int Low = 42 * half;
+
+    logic        difference_clock;
+    logic [41:0] difference_q;
+    logic [5:0]  sts_q;
+
+    vtx_clock_gate u_difference_gate (
+      .clk         (clk),
+      .enable      (size_written || size_updated_q),
+      .test_enable (scan_en),
+      .gated_clk   (difference_clock)
+    );
+
+    always_ff @(posedge difference_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        difference_q <= '0;
+        sts_q <= '0;
+      end else begin
+        difference_q <= size_difference[Low +: 42];
+        for (int sts = 0; sts < 6; sts++) begin
+          sts_q[sts] <= |size_difference[Low + 7 * sts +: 7];
+        end
       end
     end
+
+    assign size_difference_q[Low +: 42] = difference_q;
+    assign sts_difference_q[6 * half +: 6] = sts_q;
   end
 
   // lowest differing group
@@ -271,23 +304,57 @@ module vtx_rx
     end
   end
 
-  // groups that are not interpreted take the requested size at once
+  // effective sizes in two halves, each behind one gated clock with a hold per group
+  // groups that are not interpreted take the requested size at once, so a size write opens the gate too
+  logic size_update;
+
+  assign size_update = reinit_slot && reinit_vt_q == 2'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      effective_size_q <= '0;
+      size_updated_q <= 1'b0;
     end else begin
-      for (int group = 0; group < 84; group++) begin
-        if (group >= VT_GROUPS) begin
-          effective_size_q[group] <= size_req[group];
-        end else if (reinit_slot && reinit_vt_q == 2'd3 && reinit_group_q == 7'(group)) begin
-          effective_size_q[group] <= reinit_size_q;
-        end
-      end
+      size_updated_q <= size_update;
     end
   end
 
+  for (genvar half = 0; half < 2; half++) begin : g_effective
+    localparam int Low = 42 * half;
+
+    logic        effective_load;
+    logic        effective_clock;
+    logic [41:0] effective_q;
+
+    localparam logic Unhandled = (~HANDLED[Low +: 42]) != '0;
+
+    assign effective_load = size_update || (Unhandled && size_written);
+
+    vtx_clock_gate u_effective_gate (
+      .clk         (clk),
+      .enable      (effective_load),
+      .test_enable (scan_en),
+      .gated_clk   (effective_clock)
+    );
+
+    always_ff @(posedge effective_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        effective_q <= '0;
+      end else begin
+        for (int group = Low; group < Low + 42; group++) begin
+          if (group >= VT_GROUPS) begin
+            effective_q[group - Low] <= size_req[group];
+          end else if (size_update && reinit_group_q == 7'(group)) begin
+            effective_q[group - Low] <= reinit_size_q;
+          end
+        end
+      end
+    end
+
+    assign effective_size_q[Low +: 42] = effective_q;
+  end
+
   // position table read
-  position_t position_q [12];
+  position_t position [12];
 
   logic       entry_valid_q;
   logic       entry_live_q;
@@ -317,12 +384,21 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clock;
+
+  vtx_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (counted_valid_q || reinit_slot),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     entry_sts_q <= counted_sts_q;
     entry_pl_q <= counted_pl_q;
     entry_marker_q <= counted_marker_q;
     entry_data_q <= counted_data_q;
-    entry_position_q <= position_q[counted_sts_q];
+    entry_position_q <= position[counted_sts_q];
     entry_sizes_q <= effective_size_q[7 * counted_sts_q +: 7];
     entry_reinit_group_q <= reinit_group_q;
     entry_reinit_vt_q <= reinit_vt_q;
@@ -368,7 +444,16 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sized_clock;
+
+  vtx_clock_gate u_sized_gate (
+    .clk         (clk),
+    .enable      (entry_valid_q || entry_reinit_q),
+    .test_enable (scan_en),
+    .gated_clk   (sized_clock)
+  );
+
+  always_ff @(posedge sized_clock) begin
     sized_sts_q <= entry_sts_q;
     sized_pl_q <= entry_pl_q;
     sized_marker_q <= entry_marker_q;
@@ -420,14 +505,27 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int sts = 0; sts < 12; sts++) begin
-        position_q[sts] <= '0;
+  // one gated clock per entry
+  for (genvar sts = 0; sts < 12; sts++) begin : g_position
+    logic      position_clock;
+    position_t position_q;
+
+    vtx_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (spe_byte && sized_sts_q == 4'(sts)),
+      .test_enable (scan_en),
+      .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+      end else begin
+        position_q <= updated_position;
       end
-    end else if (spe_byte) begin
-      position_q[sized_sts_q] <= updated_position;
     end
+
+    assign position[sts] = position_q;
   end
 
   // an entry agrees with a marker only after a J1 marker has placed it, because the reset value
@@ -537,7 +635,16 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic mapped_clock;
+
+  vtx_clock_gate u_mapped_gate (
+    .clk         (clk),
+    .enable      (sized_valid_q || sized_reinit_q),
+    .test_enable (scan_en),
+    .gated_clk   (mapped_clock)
+  );
+
+  always_ff @(posedge mapped_clock) begin
     mapped_pl_q <= sized_pl_q;
     mapped_aligned_q <= aligned;
     mapped_in_range_q <= sized_group_q < 7'(VT_GROUPS);
@@ -597,7 +704,17 @@ module vtx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the fields hold between items, so they are read only with out_valid
+  logic out_clock;
+
+  vtx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (mapped_valid_q || mapped_reinit_q),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     out_trib <= {mapped_group_q, mapped_vt_q};
     out_size <= mapped_size_q;
     out_present <= mapped_reinit_q ? mapped_reinit_present_q : 1'b1;

@@ -22,6 +22,11 @@ module vtx_ptr_gen_tb;
   localparam int TribSecond = 12 * 4 + 1;
   localparam int TribVt2 = 30 * 4 + 2;
   localparam int TribInAis = 11 * 4 + 0;
+  localparam int GapSlotFirst = 25 * 4 + 0;
+  localparam int GapSlotSecond = 50 * 4 + 1;
+  localparam int GapTribFirst = 32 * 4 + 2;
+  localparam int GapTribSecond = 32 * 4 + 3;
+  localparam int GapTribThird = 65 * 4 + 0;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -29,6 +34,16 @@ module vtx_ptr_gen_tb;
   logic sweep_active = 1'b0;
   logic [8:0] sweep_addr = '0;
   logic [83:0] size_add = '0;
+
+  // size write strobe, as the register file gives it: high in the first cycle of a new size
+  logic [83:0] size_add_last = '0;
+  logic        size_written;
+
+  always @(posedge clk) begin
+    size_add_last <= size_add;
+  end
+
+  assign size_written = size_add != size_add_last;
   logic start_valid = 1'b0;
   logic [3:0] start_sts = '0;
   logic [3:0] start_row = '0;
@@ -115,6 +130,17 @@ module vtx_ptr_gen_tb;
     if (errors < 30) begin
       $display("error at cycle %0d: %s", cycle, text);
     end
+  endtask
+
+  // the first error of a case is shown even past the limit, so that earlier errors cannot hide it
+  int case_errors = 0;
+
+  task automatic case_fail(input string text);
+    if (case_errors == 0 && errors >= 29) begin
+      $display("error at cycle %0d: %s", cycle, text);
+    end
+    case_errors++;
+    fail(text);
   endtask
 
   always @(posedge clk) begin
@@ -505,6 +531,34 @@ module vtx_ptr_gen_tb;
     end
   endtask
 
+  // the V1 row of every group, in which an empty slot shows its size: VT1.5 sends V1 in all four
+  // group columns and VT2 in the first three, with a data byte in the fourth
+  bit v1_row_watch = 1'b0;
+  int v1_row_bytes [84];
+  int v1_row_wrong [84];
+  logic [7:0] v1_row_seen [84];
+
+  task automatic observe_v1_row(input int sts, input int row, input int col, input int phase, input logic [7:0] data);
+    int group;
+    int column;
+    logic [7:0] expected;
+    if (!v1_row_watch || phase != 0 || row != 0 || col < 1 || col > 28) begin
+      return;
+    end
+    group = 7 * sts + (col - 1) % 7;
+    column = (col - 1) / 7;
+    if (size_add[group]) begin
+      expected = column < 3 ? 8'h68 : 8'h00;
+    end else begin
+      expected = 8'h6C;
+    end
+    v1_row_bytes[group]++;
+    if (data !== expected) begin
+      v1_row_wrong[group]++;
+      v1_row_seen[group] = data;
+    end
+  endtask
+
   // group sizes that each position was decoded with, from issue to push
   logic [83:0] issued_sizes [$];
   logic [83:0] pushed_sizes;
@@ -527,6 +581,7 @@ module vtx_ptr_gen_tb;
       position_t p;
       s = int'(push_sts);
       p = decode(s, out_row[s], out_col[s], out_phase[s], pushed_sizes);
+      observe_v1_row(s, out_row[s], out_col[s], out_phase[s], push_data);
       if (p.kind == KindPoh) begin
         if (p.row == 2 && push_data !== 8'h02) begin
           fail($sformatf("C2 %h", push_data));
@@ -662,6 +717,124 @@ module vtx_ptr_gen_tb;
     reads_done++;
   endtask
 
+  // register read in a gap of traffic, checked against the word written
+  task automatic gap_read(input int select, input int address, input logic [31:0] expected);
+    int waited;
+    int done_before;
+    string memory;
+    memory = select == 0 ? "connection" : select == 1 ? "port A status" : "port B status";
+
+    waited = 0;
+    while (waited < 16) begin
+      @(negedge clk);
+      waited = (issue_valid || push_valid) ? 0 : waited + 1;
+    end
+    mem_rd_req = 1'b1;
+    mem_rd_sel = 2'(select);
+    mem_rd_addr = 9'(address);
+    done_before = done_count;
+    waited = 0;
+    while (mem_rd_done !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mem_rd_done !== 1'b1) begin
+      case_fail($sformatf("read in a gap: %s word %0d not answered", memory, address));
+    end else if (mem_rd_data !== expected) begin
+      case_fail($sformatf("read in a gap: %s word %0d returned %h, expected %h", memory, address, mem_rd_data, expected));
+    end
+    repeat (3) @(negedge clk);
+    mem_rd_req = 1'b0;
+    repeat (20) @(negedge clk);
+    if (done_count != done_before + 1) begin
+      case_fail($sformatf("read in a gap: %0d completions for one read", done_count - done_before));
+    end
+  endtask
+
+  // a few positions of one sts-1, so that the data stages hold another slot's words
+  task automatic burst(input int s);
+    start(s, 3, 10, 1);
+    repeat (60) @(negedge clk);
+    sts_active[s] = 1'b0;
+  endtask
+
+  task automatic status_write(input int port, input int trib, input logic [15:0] word);
+    write_t entry;
+    entry.port = port;
+    entry.trib = trib;
+    entry.status = word;
+    entry.store = '0;
+    entry.mask = '0;
+    pending[port].push_back(entry);
+  endtask
+
+  // slot clears seen at the state write port while no position is in flight
+  bit clear_watch = 1'b0;
+  int slot_clears [512];
+
+  always @(posedge clk) begin
+    if (rst_n && clear_watch && state_wr_en) begin
+      if (state_wr_data === 32'd0) begin
+        slot_clears[state_wr_addr]++;
+      end else begin
+        case_fail($sformatf("state word %h written to slot %0d with no position in flight", state_wr_data, state_wr_addr));
+      end
+    end
+  end
+
+  // one write of size_add that flips the groups in changed, with no traffic, then every group's
+  // V1 row with all twelve sts-1s started at it
+  task automatic size_write_case(input string name, input logic [83:0] changed, input logic [83:0] checked_first);
+    bit cleared_once;
+    case_errors = 0;
+    for (int slot = 0; slot < 512; slot++) begin
+      slot_clears[slot] = 0;
+    end
+    for (int group = 0; group < 84; group++) begin
+      v1_row_bytes[group] = 0;
+      v1_row_wrong[group] = 0;
+    end
+    clear_watch = 1'b1;
+    size_add = size_add ^ changed;
+    repeat (300) @(negedge clk);
+    clear_watch = 1'b0;
+
+    v1_row_watch = 1'b1;
+    for (int s = 0; s < 12; s++) begin
+      start(s, 0, 1, 0);
+    end
+    repeat (800) @(negedge clk);
+    sts_active = '0;
+    repeat (40) @(negedge clk);
+    v1_row_watch = 1'b0;
+
+    // the groups that the case is about come first, so that its first error names its fault
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int group = 0; group < 84; group++) begin
+        if (checked_first[group] != (pass == 0)) begin
+          continue;
+        end
+        if (v1_row_bytes[group] != 4) begin
+          case_fail($sformatf("%s: %0d bytes of the V1 row of group %0d came out", name, v1_row_bytes[group], group));
+        end else if (v1_row_wrong[group] != 0) begin
+          case_fail($sformatf("%s: V1 row of group %0d carries %h, which is not size %0d", name, group,
+            v1_row_seen[group], size_add[group]));
+        end
+        cleared_once = 1'b1;
+        for (int vt = 0; vt < 4; vt++) begin
+          if (slot_clears[4 * group + vt] != ((changed[group] && group < VtGroups) ? 1 : 0)) begin
+            cleared_once = 1'b0;
+          end
+        end
+        if (!cleared_once) begin
+          case_fail($sformatf("%s: slots of group %0d cleared %0d, %0d, %0d and %0d times", name, group,
+            slot_clears[4 * group], slot_clears[4 * group + 1], slot_clears[4 * group + 2], slot_clears[4 * group + 3]));
+        end
+      end
+    end
+    $display("%s: %0d errors", name, case_errors);
+  endtask
+
   // a size change of the add side switches the group's decode only after its slot states are cleared
   int size_switches = 0;
   logic resized_size_q = 1'b0;
@@ -777,8 +950,11 @@ module vtx_ptr_gen_tb;
     // the same, started while a position of the last slot is in flight and set back as soon as
     // the group has switched
     wait (cycle > 150000);
-    while (!(dut.valid_s2 && dut.slot_s2 == 9'(SlotResizedLast))) begin
+    while (!(dut.valid_s2 && dut.slot_s2 == 9'(SlotResizedLast)) && cycle < 160000) begin
       @(negedge clk);
+    end
+    if (cycle >= 160000) begin
+      fail("no position of the last resized slot");
     end
     size_add[GroupResized] = 1'b1;
     wait_size_switch();
@@ -896,6 +1072,41 @@ module vtx_ptr_gen_tb;
     if (reads_done != 3) begin
       fail("register reads");
     end
+
+    // every slot empty from here on, so each sends unequipped fill
+    sts_active = '0;
+    repeat (40) @(negedge clk);
+    for (int slot = 0; slot < 512; slot++) begin
+      if (connection[slot] != '0) begin
+        connect(slot, '0);
+      end
+    end
+
+    // register reads with no position in the pipeline, each after positions of other slots
+    case_errors = 0;
+    connect(GapSlotFirst, entry_word(1'b1, 1, 9'h0A7, 1'b1));
+    connect(GapSlotSecond, entry_word(1'b0, 0, 9'h152, 1'b1));
+    status_write(0, GapTribFirst, 16'h4A9E);
+    status_write(0, GapTribSecond, 16'h2D31);
+    status_write(1, GapTribThird, 16'h6C5B);
+    burst(4);
+    gap_read(0, GapSlotFirst, entry_word(1'b1, 1, 9'h0A7, 1'b1));
+    burst(7);
+    gap_read(0, GapSlotSecond, entry_word(1'b0, 0, 9'h152, 1'b1));
+    burst(4);
+    gap_read(1, GapTribFirst, 32'h4A9E);
+    burst(7);
+    gap_read(1, GapTribSecond, 32'h2D31);
+    burst(4);
+    gap_read(2, GapTribThird, 32'h6C5B);
+    connect(GapSlotFirst, '0);
+    connect(GapSlotSecond, '0);
+    $display("read in a gap: %0d errors", case_errors);
+
+    // groups 1 and 4 of sts-1 3 in one write, then group 3 of sts-1 6 alone
+    size_write_case("two groups in one write", (84'(1) << 22) | (84'(1) << 25), (84'(1) << 22) | (84'(1) << 25));
+    size_write_case("one group", 84'(1) << 45, ~(84'(1) << 45));
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -191,6 +191,17 @@ module vtx_ptr_interp_tb;
     errors++;
   endtask
 
+  // the first error of a case is shown even past the limit, so that earlier errors cannot hide it
+  int          case_errors = 0;
+
+  task automatic case_fail(input string message);
+    if (case_errors == 0 && errors >= 30) begin
+      $display("error in multiframe %0d: %s", multiframe, message);
+    end
+    case_errors++;
+    fail(message);
+  endtask
+
   function automatic logic [1:0] size_bits(input int trib);
     return trib_size[trib] ? 2'b10 : 2'b11;
   endfunction
@@ -429,6 +440,53 @@ module vtx_ptr_interp_tb;
     check_all($sformatf("multiframe %0d", multiframe));
   endtask
 
+  // the four re-initialization items of a size change, in consecutive cycles with no byte before
+  // or after them in the pipeline
+  task automatic reinit_in_gap(input int group, input logic size);
+    context_word_t context_word;
+    status_word_t status_word;
+    status_word_t expected_status;
+    int address;
+
+    repeat (12) begin
+      idle_cycle();
+    end
+    for (int vt = 0; vt < 4; vt++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_reinit = 1'b1;
+      in_kind = KIND_UNUSED;
+      in_trib = {7'(group), 2'(vt)};
+      in_phase = '0;
+      in_index = '0;
+      in_size = size;
+      in_present = !(size && vt == 3);
+      in_data = '0;
+      drive_reads();
+    end
+    repeat (12) begin
+      idle_cycle();
+    end
+    drain();
+
+    for (int vt = 0; vt < 4; vt++) begin
+      address = 4 * group + vt;
+      expected_status = '0;
+      expected_status.size = size;
+      expected_status.present = !(size && vt == 3);
+      expected_status.lop = 1'b1;
+      for (int copy = 0; copy < 2; copy++) begin
+        context_word = context_of(copy, address);
+        status_word = status_of(copy, address);
+        if (context_word != context_word_t'({3'd0, FLAG_ONES, JUST_NONE, 23'd0, STATE_LOP}) || status_word != expected_status) begin
+          case_fail($sformatf("re-initialization in a gap: tributary %0d has context %h and status %h, expected LOP with status %h",
+            address, context_word, status_word, expected_status));
+          break;
+        end
+      end
+    end
+  endtask
+
   // two V5s close together must show in one status word
   int double_v5 [TRIBS];
 
@@ -584,6 +642,23 @@ module vtx_ptr_interp_tb;
       run(normal_word(A, 60), count == 3 ? STATE_NORM : STATE_LOP, 60, JUST_NONE,
         normal_word(B, 61), count == 3 ? STATE_NORM : STATE_AIS, 61, JUST_NONE);
     end
+
+    // group 2 becomes VT2 and returns to VT1.5, each change re-initialized in a gap of traffic
+    case_errors = 0;
+    reinit_in_gap(2, 1'b1);
+    reinit_in_gap(2, 1'b0);
+    for (int trib = 0; trib < 4; trib++) begin
+      expected_state[trib] = STATE_LOP;
+      model_state[trib] = STATE_LOP;
+      model_just[trib] = JUST_NONE;
+      model_write_pointer[trib] = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        model_written[trib][lane] = 1'b0;
+        model_map[trib][lane] = 1'b0;
+      end
+    end
+    check_all("re-initialization in a gap");
+    $display("re-initialization in a gap: %0d errors", case_errors);
 
     // re-initialization followed closely by a byte of the same tributary
     for (int trib = 0; trib < TRIBS; trib++) begin

@@ -17,6 +17,16 @@ module vtx_rx_tb;
   logic        in_pl = 1'b0;
   logic        in_c1j1v1 = 1'b0;
   logic [83:0] size_req = '0;
+
+  // size write strobe, as the register file gives it: high in the first cycle of a new size
+  logic [83:0] size_req_last = '0;
+  logic        size_written;
+
+  always @(posedge clk) begin
+    size_req_last <= size_req;
+  end
+
+  assign size_written = size_req != size_req_last;
   logic        out_valid;
   logic        out_reinit;
   logic [2:0]  out_kind;
@@ -76,6 +86,22 @@ module vtx_rx_tb;
       $display("error at cycle %0d: %s", cycle, message);
     end
     errors++;
+  endtask
+
+  // size write cases
+  int          case_errors = 0;
+  int          case_operations [84];
+  logic        size_watch = 1'b0;
+  int          watched_bytes [84];
+  int          wrong_size_bytes [84];
+
+  // the first error of a case is shown even past the limit, so that earlier errors cannot hide it
+  task automatic case_fail(input string message);
+    if (case_errors == 0 && errors >= 20) begin
+      $display("error at cycle %0d: %s", cycle, message);
+    end
+    case_errors++;
+    fail(message);
   endtask
 
   function automatic int v_column(input int sts, input int col);
@@ -216,6 +242,7 @@ module vtx_rx_tb;
 
     if (out_reinit) begin
       ops_seen++;
+      case_operations[out_trib[8:2]]++;
       if (out_kind != KIND_UNUSED) begin
         fail("operation with a byte kind");
       end
@@ -284,6 +311,12 @@ module vtx_rx_tb;
 
     if (item.kind == KIND_VBYTE || item.kind == KIND_SPE) begin
       sts_aligned[item.sts] = 1'b1;
+      if (size_watch) begin
+        watched_bytes[item.trib[8:2]]++;
+        if (out_size != traffic_size[item.trib[8:2]]) begin
+          wrong_size_bytes[item.trib[8:2]]++;
+        end
+      end
       if (out_size != model_size[item.trib[8:2]]) begin
         fail($sformatf("byte of group %0d mapped with size %0d before or after its operations", item.trib[8:2], out_size));
       end
@@ -343,6 +376,44 @@ module vtx_rx_tb;
     sts_blind[sts] = 1'b1;
   endtask
 
+  // one write of size_req that flips the groups in changed, then every group's operations and the
+  // size of its bytes once the change has been applied
+  task automatic size_write_case(input string name, input logic [83:0] changed, input logic [83:0] checked_first);
+    case_errors = 0;
+    for (int group = 0; group < 84; group++) begin
+      case_operations[group] = 0;
+      watched_bytes[group] = 0;
+      wrong_size_bytes[group] = 0;
+    end
+    last_op_group = -1;
+    traffic_size = traffic_size ^ changed;
+    size_req = traffic_size;
+    run_cycles(500);
+    size_watch = 1'b1;
+    run_cycles(2500);
+    size_watch = 1'b0;
+
+    // the groups that the case is about come first, so that its first error names its fault
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int group = 0; group < 84; group++) begin
+        if (checked_first[group] != (pass == 0)) begin
+          continue;
+        end
+        if (watched_bytes[group] == 0) begin
+          case_fail($sformatf("%s: no byte of group %0d came out", name, group));
+        end else if (wrong_size_bytes[group] != 0) begin
+          case_fail($sformatf("%s: group %0d mapped with size %0d in %0d of %0d bytes", name, group,
+            !traffic_size[group], wrong_size_bytes[group], watched_bytes[group]));
+        end
+        if (case_operations[group] != (changed[group] ? 4 : 0)) begin
+          case_fail($sformatf("%s: group %0d took %0d re-initialization operations, expected %0d", name, group,
+            case_operations[group], changed[group] ? 4 : 0));
+        end
+      end
+    end
+    $display("%s: %0d errors", name, case_errors);
+  endtask
+
   task automatic settle();
     for (int sts = 0; sts < 12; sts++) begin
       sts_disturbed[sts] = 1'b0;
@@ -377,6 +448,12 @@ module vtx_rx_tb;
     expect_sizes_applied("start");
     expect_all_aligned("start");
     $display("start: %0d operations, all sts-1s aligned", ops_seen);
+    settle();
+
+    // groups 2 and 5 of sts-1 2 in one write, then group 3 of sts-1 6 alone
+    size_write_case("two groups in one write", (84'(1) << 16) | (84'(1) << 19), (84'(1) << 16) | (84'(1) << 19));
+    size_write_case("one group", 84'(1) << 45, ~(84'(1) << 45));
+    expect_sizes_applied("size write cases");
     settle();
 
     // re-alignment of sts-1 5 alone
