@@ -182,7 +182,7 @@ check-routed: $(FINAL)
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FINAL) flow/settings.tcl \
 		| tee $(FLOW_DIR)/reports/check_routed.rpt
 
-own-checks: clock-report clock-paths check-routed fast-clocking buffer-breakdown
+own-checks: clock-report clock-paths check-routed fast-clocking buffer-breakdown gate-enables-final
 
 # Each bad case is the final layout with one fault put in by a script under tests/cases, and
 # must fail for its own reason.
@@ -205,7 +205,7 @@ check-routed-bad: $(FINAL)
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
 own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad \
-	interp-collision-bad
+	interp-collision-bad gate-enables-bad gating-bad
 
 # sign-off
 # The whole run of the command, then the project's own checks, netlist simulations and the
@@ -226,6 +226,7 @@ signoff: route gds
 	$(MAKE) --no-print-directory -k controller-sdf controller-sdf-bad || status=1; \
 	$(MAKE) --no-print-directory -k handoff handoff-bad || status=1; \
 	wait $$command || status=1; \
+	$(MAKE) --no-print-directory -k power-table power-table-bad || status=1; \
 	cat $(FLOW_DIR)/logs/signoff.log; \
 	exit $$status
 

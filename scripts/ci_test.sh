@@ -24,17 +24,20 @@ check() {
 # threads, so that the three lanes together stay within the machine's cores. The checks of the
 # placed design run one at a time, because each make judges the stage stamps.
 rm -f build/ci/*.result
-check unit_benches scripts/run_unit_tests.sh &
+(check unit_benches scripts/run_unit_tests.sh; check gating_bad_cases make gating-bad) &
 check signoff_function make rtl-checks CHECK_JOBS=6 &
 check placement make place
 check signoff_early make early
 check floorplan make check-floorplan
 check floorplan_bad_cases make check-floorplan-bad
+check gate_enables make gate-enables
+check gate_enables_bad_case make gate-enables-bad
 wait
 
 passed=0
 failed=0
-for name in unit_benches signoff_function placement signoff_early floorplan floorplan_bad_cases; do
+for name in unit_benches gating_bad_cases signoff_function placement signoff_early floorplan floorplan_bad_cases gate_enables \
+    gate_enables_bad_case; do
   if [ -f build/ci/$name.result ]; then
     cat build/ci/$name.result
   else

@@ -100,7 +100,7 @@ proc clocks_at {iterm} {
 # driver. Returns the kind of end, its name and the clock gates passed.
 proc trace {iterm} {
   set net [$iterm getNet]
-  set gates 0
+  set gates {}
   for {set depth 0} {$depth < 100} {incr depth} {
     if {$net eq "NULL"} {
       return [list unconnected "" $gates]
@@ -131,7 +131,7 @@ proc trace {iterm} {
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {$master eq "sg13g2_slgcp_1"} {
-      incr gates
+      lappend gates $name
       set net [[$inst findITerm CLK] getNet]
     } else {
       return [list "unknown driver" "$name ($master)" $gates]
@@ -164,6 +164,7 @@ if {[dict size $timer_pins] != [llength $sinks] / 2} {
 set counts {}
 set others {}
 set seen {}
+set gated {}
 foreach {iterm kind} $sinks {
   if {$iterm eq "NULL"} {
     lappend failures "a $kind clock pin is missing from its instance"
@@ -205,8 +206,11 @@ foreach {iterm kind} $sinks {
 
   if {$end eq "root" && $source eq [dict get $roots $clock]} {
     dict incr counts "$clock $kind"
-    if {$gates} {
+    if {[llength $gates] && $kind eq "sram"} {
+      lappend failures "$name ($clock, $mode): behind functional clock gate [join $gates {, }]"
+    } elseif {[llength $gates]} {
       dict incr counts "$clock gated"
+      dict incr gated [list $clock [join $gates {, }]]
     }
   } elseif {$end eq "root"} {
     lappend failures "$name ($clock, $mode): reaches $source X, not [dict get $roots $clock] X"
@@ -225,19 +229,30 @@ foreach name [dict keys $exceptions] {
 # report
 puts "Fast clock sources, $mode mode, [file tail $::env(DATABASE)] with $sdc"
 puts ""
-puts [format "%-9s %-30s %6s %6s %10s %11s" domain "controller output" flops gated "SRAM pins" exceptions]
+puts [format "%-9s %-30s %6s %6s %6s %10s %11s" domain "controller output" flops gated gates "SRAM pins" exceptions]
 foreach clock [dict keys $roots] {
   set row {}
-  foreach column {flop gated sram exceptions} {
+  foreach column {flop gated} {
     lappend row [expr {[dict exists $counts "$clock $column"] ? [dict get $counts "$clock $column"] : 0}]
   }
-  if {[lindex $row 0] + [lindex $row 2] == 0} {
+  lappend row [dict size [dict filter $gated key [list $clock *]]]
+  foreach column {sram exceptions} {
+    lappend row [expr {[dict exists $counts "$clock $column"] ? [dict get $counts "$clock $column"] : 0}]
+  }
+  if {[lindex $row 0] + [lindex $row 3] == 0} {
     lappend failures "no register pin is clocked through [dict get $roots $clock] in $mode"
   }
-  puts [format "%-9s %-30s %6d %6d %10d %11d" $clock "[dict get $roots $clock] X" {*}$row]
+  puts [format "%-9s %-30s %6d %6d %6d %10d %11d" $clock "[dict get $roots $clock] X" {*}$row]
 }
 dict for {clocks number} $others {
   puts [format "%-9s %-30s %6d" "" "other: $clocks" $number]
+}
+puts ""
+puts "Functional clock gates passed"
+puts [format "  %-66s %-9s %6s" gate domain flops]
+foreach key [lsort -index 1 [dict keys $gated]] {
+  lassign $key clock gates
+  puts [format "  %-66s %-9s %6d" $gates $clock [dict get $gated $key]]
 }
 puts ""
 puts "Exceptions on the raw fast clock"
