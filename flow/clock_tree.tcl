@@ -142,6 +142,7 @@ set loads [loads_of $net]
 lassign [location_of $core_mux] x y
 set core_root [build_trunk core_trunk $net [list $x $y $trunk_x $y $trunk_x $spine_middle] \
   sg13g2_buf_16 $trunk_step]
+set core_top [[$core_mux findITerm X] getNet]
 
 # core taps
 # Two macro rows lie between the spine and each outer band, and a tree that splits the whole
@@ -354,25 +355,129 @@ foreach net $tree_roots {
   }
 }
 
-# clock gates
-# A gated branch adds the gate and its own tree, so its sinks would arrive late. Each gate's
-# clock pin moves up the core tree to a net whose arrival plus the branch's own delay meets
-# the mean arrival of the ungated flops, choosing among nets with room the one that best
-# matches in time and distance. A second pass corrects for the load that the first one added.
-set gate_tolerance 0.08
-lassign [tree_nets $core_root] core_nets core_sinks
-set ungated {}
-foreach sink $core_sinks {
-  if {[is_flop_clock $sink]} {
-    lappend ungated [arrival $sink core_clk]
+# tap balance
+# The outer taps hang later on the trunk than the spine tap, by 0.3 to 0.7 ns at their roots,
+# and the early leaves of the spine were then each delayed up to the latest sink, over 3,000
+# delay buffers that switch on every edge. The parts are balanced at the taps instead. Each
+# tap whose ungated flops arrive on average earlier than the latest part's gets buffers ahead
+# of its first trunk buffer, a round at a time, until it lies within the tolerance.
+set tap_tolerance 0.06
+set tap_buffer_delay 0.09
+for {set round 0} {$round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set tap_means {}
+  foreach part {spine north south} tap $core_taps {
+    set times {}
+    foreach sink [lindex [tree_nets $tap] 1] {
+      if {[is_flop_clock $sink]} {
+        lappend times [arrival $sink core_clk]
+      }
+    }
+    dict set tap_means $part [mean $times]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+  set added 0
+  dict for {part time} $tap_means {
+    puts [format "tap balance round %d: %s at %.3f ns, latest part %.3f ns" $round $part $time $latest]
+    set count [expr {int(($latest - $time) / $tap_buffer_delay)}]
+    if {$latest - $time <= $tap_tolerance || $count < 1} {
+      continue
+    }
+    set first [find_inst core_${part}_0]
+    set input [$first findITerm A]
+    lassign [location_of $first] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set parent [$input getNet]
+      $input disconnect
+      $input connect [add_buffer core_${part}_balance_${round}_$index sg13g2_buf_8 $x $y $parent]
+    }
+    incr added $count
+  }
+  if {!$added} {
+    break
   }
 }
-set goal [mean $ungated]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set net_times {}
-  foreach net $core_nets {
-    dict set net_times $net [arrival [driver_of $net] core_clk]
+
+# clock gates
+# A gated branch adds the gate and its own tree, about 0.6 to 0.9 ns, so its sinks would
+# arrive late. Each gate's clock pin moves up its own branch of the core tree, from the leaf
+# that the builder gave it towards the tap, to the net whose arrival plus the branch's delay
+# best meets the mean arrival of the ungated flops below that tap. A late branch counts twice
+# against an early one, because the early leaves are delayed afterwards while the latest sink
+# sets the insertion delay. Staying on its own branch keeps the gate near the driver it hangs
+# on, and the trunks above the taps stay free of gates. A net without room gets a twin of its
+# driver beside it on the same input. Later passes correct for the load that the earlier ones
+# added. A search of the whole tree instead picked nets up to 1.4 mm away on another tap, and
+# gates hung on the trunks of the outer taps slowed them by up to 0.3 ns.
+set gate_tolerance 0.08
+set gate_passes 3
+
+proc is_trunk {net} {
+  set driver [[driver_of $net] getInst]
+  return [string match core_* [$driver getName]]
+}
+
+# ancestors of each gate's first leaf, up to and with the tap's root net
+set gate_branches {}
+foreach gate $gated {
+  set net [[$gate findITerm CLK] getNet]
+  set path [list $net]
+  while {![is_trunk $net]} {
+    set driver [[driver_of $net] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend path $net
   }
+  dict set gate_branches $gate $path
+}
+
+# goals
+# Each gate aims at the mean arrival of the ungated flops below its own tap. The outer taps
+# hang 0.3 to 0.7 ns later on the trunk than the spine tap, so a goal over the whole core
+# sent their gates to the tap roots and left them up to 0.8 ns late there.
+set goals {}
+dict for {gate path} $gate_branches {
+  set tap [lindex $path end]
+  if {[dict exists $goals $tap]} {
+    continue
+  }
+  set ungated {}
+  foreach sink [lindex [tree_nets $tap] 1] {
+    if {[is_flop_clock $sink]} {
+      lappend ungated [arrival $sink core_clk]
+    }
+  }
+  dict set goals $tap [mean $ungated]
+  puts [format "goal below %s: %.3f ns over %d flops" [$tap getName] [dict get $goals $tap] [llength $ungated]]
+}
+
+proc room_on {net limit} {
+  global twins
+  if {[llength [loads_of $net]] < $limit} {
+    return $net
+  }
+  if {[dict exists $twins $net]} {
+    foreach twin [dict get $twins $net] {
+      if {[llength [loads_of $twin]] < $limit} {
+        return $twin
+      }
+    }
+  }
+  set driver [[driver_of $net] getInst]
+  lassign [location_of $driver] x y
+  set count [expr {[dict exists $twins $net] ? [llength [dict get $twins $net]] : 0}]
+  set name "[string map {/ _} [string map {\\ {}} [$driver getName]]]_gate_twin_$count"
+  set twin [add_buffer $name [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
+  dict lappend twins $net $twin
+  return $twin
+}
+
+set twins {}
+for {set pass 0} {$pass < $gate_passes} {incr pass} {
+  set moved 0
   foreach gate $gated {
     set clock_pin [$gate findITerm CLK]
     lassign [tree_nets [[$gate findITerm GCLK] getNet]] branch_nets branch_sinks
@@ -380,29 +485,55 @@ for {set pass 0} {$pass < 2} {incr pass} {
     foreach sink $branch_sinks {
       lappend branch_times [arrival $sink core_clk]
     }
+    set goal [dict get $goals [lindex [dict get $gate_branches $gate] end]]
     set error [expr {[mean $branch_times] - $goal}]
     if {abs($error) < $gate_tolerance} {
       continue
     }
     set wanted [expr {[arrival $clock_pin core_clk] - $error}]
-    lassign [location_of $gate] x y
     set chosen ""
-    dict for {net time} $net_times {
-      if {[llength [loads_of $net]] >= $fanout_limit} {
-        continue
-      }
-      set score [expr {abs($time - $wanted) + 0.5e-3 * [distance [[driver_of $net] getInst] $x $y]}]
-      if {$chosen eq "" || $score < $best_score} {
+    foreach net [dict get $gate_branches $gate] {
+      set time [arrival [driver_of $net] core_clk]
+      set miss [expr {$time > $wanted ? 2 * ($time - $wanted) : $wanted - $time}]
+      if {$chosen eq "" || $miss < $best_miss} {
         set chosen $net
-        set best_score $score
+        set best_miss $miss
       }
     }
+    set current [$clock_pin getNet]
+    if {$current eq $chosen || ([dict exists $twins $chosen] && [lsearch -exact [dict get $twins $chosen] $current] >= 0)} {
+      continue
+    }
+    $clock_pin disconnect
+    set target [room_on $chosen $fanout_limit]
+    $clock_pin connect $target
+    incr moved
     puts [format "%s: %+.3f ns from the goal, clock pin from %s to %s" [$gate getName] $error \
-      [[$clock_pin getNet] getName] [$chosen getName]]
-    move_loads [list $clock_pin] $chosen
+      [$current getName] [$target getName]]
   }
   estimate_parasitics -placement
+  puts "clock gates, pass $pass: $moved moved"
 }
+
+# Leaves that lost their last load to a moved gate are removed, up the tree as far as a buffer
+# drives nothing.
+set removed 1
+set dropped 0
+while {$removed} {
+  set removed 0
+  foreach net [lindex [tree_nets $core_top] 0] {
+    set driver [[driver_of $net] getInst]
+    if {[llength [loads_of $net]] == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+        && ![string match core_* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      incr dropped
+    }
+  }
+}
+puts "clock gates: $dropped idle tree buffers removed"
+estimate_parasitics -placement
 
 # The sinks of a tree below its root, through its clock gates.
 proc all_sinks {root} {
@@ -480,7 +611,7 @@ proc delay_leaf {net name} {
   $input connect [add_buffer $name sg13g2_buf_2 $x $y $parent]
 }
 
-set core_ceiling [trim_leaves $core_root core_clk $core_skew_goal $delay_step]
+set core_ceiling [trim_leaves $core_top core_clk $core_skew_goal $delay_step]
 trim_leaves [[$packet_mux findITerm X] getNet] pkt_clk $packet_skew_goal $delay_step
 
 # scan clock
@@ -612,7 +743,7 @@ set sram_margin 0.04
 set leaf_reach 80.0
 set capture_delays 0
 set leaves {}
-foreach sink [all_sinks $core_root] {
+foreach sink [all_sinks $core_top] {
   if {[is_flop_clock $sink]} {
     dict set leaves [$sink getNet] 1
   }

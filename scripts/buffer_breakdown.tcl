@@ -12,7 +12,10 @@ set causes {
     {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$}
     {^clkbuf} {^clkload}
   }
-  "clock delay" {{^clknet.*_(delay|align)_[0-9]+$} {_scan_delay_[0-9]+_[0-9]+$} {^(eco_)?capture_delay_[0-9]+$}}
+  "clock delay" {
+    {^clknet.*_(delay|align)_[0-9]+$} {_scan_delay_[0-9]+_[0-9]+$} {^(eco_)?capture_delay_[0-9]+$}
+    {^core_(spine|north|south)_balance_[0-9]+_[0-9]+$}
+  }
   "hold repair" {{^hold[0-9]+$}}
   "placement repair" {{^place[0-9]+$}}
   "electrical repair" {{^(fanout|wire|load_slew|max_cap|max_length)[0-9]+$}}
