@@ -6,7 +6,9 @@ of the block against the requirements, each with the fix that the design now
 carries and the test or run that must show it. Findings R1 to R12 come from
 the review of the plan before design work, and C1 to C5 from a second
 reading of the same plan. D1 was found while the RTL was checked against the
-specification.
+specification. G1 to G5 come from the review of the clock gating of release
+1.1, which worked cases through the gating plan against the RTL and the clock
+tree of release 1.0.
 
 Tests named ``test=...`` are runs of the top-level testbench, and ``runs/``
 records the layout runs. "Passing" means that the run passed on the design
@@ -205,3 +207,59 @@ as committed with this table.
      - test=first_pointer (swept contexts aligned at the J1 of frame 1, and
        an STS-1 in NORM whose J1 comes one byte late, each with NDF enabled
        in the missed V1), passing
+   * - G1
+     - The SRAM read capture registers were to be gated by the cycle after a
+       read, but each macro's clock pins hang on the leaf of its capture
+       flip-flops (R12). The macros would see no edge during the sweep, and a
+       write in a cycle that follows no read would be lost.
+     - high
+     - The read capture registers stay ungated, so the macro clock pins keep
+       their leaves.
+     - every run of the top-level testbench; the SRAM pin table of the clock
+       report; the fast-domain clocking report, which fails on an SRAM clock
+       pin behind a functional gate (bad case ``make fast-clocking-sram-bad``)
+   * - G2
+     - Pipeline gates opened by a valid byte alone miss the generator's
+       register-read tokens (a connection read returns the previous slot's
+       word), the interpreter's re-initialization items (a size change leaves
+       the contexts out of LOP) and the valid bits themselves.
+     - high
+     - The generator's data stages open on valid or token, the interpreter's
+       on byte or re-initialization item, the held write on
+       ``write_unit_q`` or ``held_valid_q``. Valid, token and read bits stay
+       ungated.
+     - test=size_change and test=registers; the generator unit bench's
+       register read in a traffic gap and the interpreter unit bench's
+       re-initialization item in a gap, each failing on a copy gated by the
+       valid byte alone (``make gating-bad``)
+   * - G3
+     - ``table_col`` was classed as a configuration copy, though it loads on
+       every issue, and ``entry_position_q`` and ``sized_next_q`` as position
+       entries, though they load on every byte.
+     - high
+     - ``table_col`` is a position entry opened by a start or ``issued_q``;
+       ``entry_position_q`` and ``sized_next_q`` are pipeline stages opened by
+       the previous stage's valid or re-initialization item.
+     - test=workload; the per-class table of gated flip-flops and enable duty
+       in the run record
+   * - G4
+     - The size copies have a second source, their unit's own update after a
+       group's re-initialization. Gated by the size write alone, a write that
+       changes two groups of one STS-1 re-selects the first group and flips
+       its size back, and the second group never changes.
+     - high
+     - The register file gives a registered size-write strobe per bank, and
+       each size copy opens on it or on the unit's registered size update.
+     - the receiver and generator unit benches' write that changes two groups
+       of one STS-1, each failing on a copy gated by the write alone
+       (``make gating-bad``)
+   * - G5
+     - ``effective_size_q`` and ``size_used_q`` load one group at a time.
+       Behind one gate without their multiplexers, one group's update loads
+       all 84 bits.
+     - medium
+     - One shared gate per half with a registered enable, with each bit's
+       hold multiplexer kept behind it.
+     - the receiver and generator unit benches' one-group change, which
+       checks every other group, each failing on a copy without the
+       multiplexers (``make gating-bad``); the per-class power table

@@ -927,10 +927,121 @@ selects scan_clk only while test_mode and scan_en are both high, and the
 fast clock gate is closed whenever the multiplexer changes over, so no runt
 pulse can occur at the handover. The reg_clk domain takes scan_clk in both
 test modes through ``vtx_clock_mux``. Functional clock gates
-(``vtx_clock_gate``) take scan_en as test enable. In functional mode they
-open only on a write to the word they clock (``INT_ENABLE``, each size word
-and each STS-1 bank of the add queue). Every flip-flop outside the two
+(``vtx_clock_gate``) take scan_en as test enable, so shift clocks every
+flip-flop and capture passes the pulse pair to a gated register under the
+enable that the chains have loaded. Every flip-flop outside the two
 controllers is a scan flip-flop.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads only now and then sits behind a gate of its own
+instead of a hold multiplexer. The enable of each gate is the OR of every
+condition under which any flip-flop of the group loads, so the function at
+the ports is that of a design with hold multiplexers. A group whose bits load
+one at a time keeps its per-bit multiplexer behind a shared gate. A gate
+clocks at most 65 flip-flops of one unit, and a group of fewer than 8
+flip-flops keeps its multiplexer.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Class
+     - Unit and registers
+     - Gates
+     - Enable
+   * - Configuration copies
+     - ``vtx_rx``: ``size_difference_q`` with the per-STS-1 difference bits,
+       two halves
+     - 2 per receiver
+     - ``size_written`` or ``size_updated_q``
+   * -
+     - ``vtx_rx``: ``effective_size_q``, two halves, per-bit multiplexer kept
+     - 2 per receiver
+     - last re-initialization slot, and the size write for groups at or above
+       ``VT_GROUPS``
+   * -
+     - ``vtx_ptr_gen``: ``size_difference_q``, two halves
+     - 2
+     - ``size_written`` or ``cleared_q``
+   * -
+     - ``vtx_ptr_gen``: ``size_used_q``, two halves, per-bit multiplexer kept
+     - 2
+     - last slot of a group being cleared
+   * -
+     - ``vtx_regfile``: ``INT_ENABLE`` and the nine size words
+     - 10
+     - the write of the word
+   * - Position entries
+     - ``vtx_rx``: ``position_q``, one entry per STS-1
+     - 12 per receiver
+     - an SPE byte of that STS-1 in the sizing stage
+   * -
+     - ``vtx_add_timing``: ``row_q``, ``col_q``, ``phase_q``, ``wait_q`` per
+       STS-1
+     - 12
+     - the entry's update, decoded from the registered STS-1 index
+   * -
+     - ``vtx_ptr_gen``: ``table_row``, ``table_col``, ``table_phase`` per STS-1
+     - 12
+     - a start of that STS-1 or ``issued_q[s]``
+   * - Pipeline stages
+     - ``vtx_rx``: counted, entry (with ``entry_position_q``), sized (with
+       ``sized_next_q``), mapped and output stages
+     - 5 per receiver
+     - the previous stage's valid or re-initialization item
+   * -
+     - ``vtx_ptr_interp``: fetch, wait, decode, update, write and held write
+       stages
+     - 9 per interpreter
+     - byte or re-initialization item of the previous stage; for the held
+       write, ``write_unit_q`` or ``held_valid_q`` outside the sweep
+   * -
+     - ``vtx_ptr_gen``: data of stages 5 to 8
+     - 9
+     - the previous stage's valid or register-read token
+   * -
+     - ``vtx_regfile``: access word and read data
+     - 2
+     - start of an access; execute and memory-read states
+   * -
+     - ``vtx_add_queue``: one storage bank per STS-1
+     - 12
+     - a push into that bank
+
+The SRAM read capture registers stay on ungated clocks, because each macro's
+clock pins hang on the leaf of its capture flip-flops, and a gated leaf would
+stop the macro during the sweep and in any cycle without a read. The valid,
+token, read and re-initialization bits of every pipeline stay ungated too, so
+a stage empties in the cycle after its last item. Neither are the packet
+stages, the controllers, the synchronizers, the queue pointers and the port
+input registers gated.
+
+The register file gives ``size_written``, one bit per size bank, high in the
+first cycle in which a new size word is seen. A size copy changes only after
+such a write or after its unit's own size update (``size_updated_q`` in the
+receivers after the last re-initialization slot of a group, ``cleared_q`` in
+the generator after ``clear_last``), so its gate opens in the cycle after
+either. Gated by the write alone, a write that changes two groups of one
+STS-1 would re-select the first group after its update and flip its size
+back.
+
+A gate hangs above its flip-flops in the clock tree, so its clock pin sees
+the edge before the registers that launch its enable. Every enable is
+therefore a flip-flop output or at most two gate levels of flip-flop outputs
+in the RTL (a four-bit STS-1 index decoded to twelve entries counts as one
+level), and none comes from an SRAM output or from decision logic of the same
+cycle. The ten word gates of the register file, which release 1.0 already
+had, decode the access address over about four levels and are left as they
+were. The latch setup at each gate is checked at the slow corner with the
+OCV derate and the clock's setup uncertainty, with at least 0.3 ns of slack
+at placement.
+
+Between items, the gated data registers of the receivers, interpreters and
+generator keep their last value, where release 1.0 loaded whatever the
+previous stage held. Internal buses and idle memory address and data pins
+therefore differ from release 1.0 in cycles without an item. No port and no
+valid item differs.
 
 .. list-table:: Modes
    :header-rows: 1
