@@ -21,6 +21,12 @@ module vtx_add_timing (
   output logic [11:0] align_event
 );
 
+  // every gate also opens while the unit is in reset, so that an asynchronous reset acts on
+  // its flip-flops in simulation when the reset is held from time zero and has no edge
+  logic gate_open;
+
+  assign gate_open = scan_en || !rst_n;
+
   localparam int StsCount = 12;
   localparam logic [3:0] LastSts = 4'd11;
   localparam logic [3:0] LastRow = 4'd8;
@@ -236,7 +242,7 @@ module vtx_add_timing (
     vtx_clock_gate u_gate (
       .clk         (clk),
       .enable      (update_q && sts_q == 4'(s)),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (entry_clk)
     );
 

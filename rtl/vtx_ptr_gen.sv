@@ -50,6 +50,12 @@ module vtx_ptr_gen
   output logic [31:0] mem_rd_data
 );
 
+  // every gate also opens while the unit is in reset, so that an asynchronous reset acts on
+  // its flip-flops in simulation when the reset is held from time zero and has no edge
+  logic gate_open;
+
+  assign gate_open = scan_en || !rst_n;
+
   localparam int StsCount = 12;
   localparam logic [3:0] LastRow = 4'd8;
   localparam logic [6:0] LastColumn = 7'd86;
@@ -202,7 +208,7 @@ module vtx_ptr_gen
     vtx_clock_gate u_gate (
       .clk         (clk),
       .enable      (starting[s] | issued_q[s]),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (entry_clk)
     );
 
@@ -564,14 +570,14 @@ module vtx_ptr_gen
   vtx_clock_gate u_stage5_gate (
     .clk         (clk),
     .enable      (valid_s4 | token_s4),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage5_clk)
   );
 
   vtx_clock_gate u_stage5_word_gate (
     .clk         (clk),
     .enable      (valid_s4 | token_s4),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage5_word_clk)
   );
 
@@ -670,28 +676,28 @@ module vtx_ptr_gen
   vtx_clock_gate u_stage6_gate (
     .clk         (clk),
     .enable      (valid_s5 | token_s5),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage6_clk)
   );
 
   vtx_clock_gate u_stage6_word_gate (
     .clk         (clk),
     .enable      (valid_s5 | token_s5),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage6_word_clk)
   );
 
   vtx_clock_gate u_stage7_gate (
     .clk         (clk),
     .enable      (valid_s6 | token_s6),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage7_clk)
   );
 
   vtx_clock_gate u_stage7_word_gate (
     .clk         (clk),
     .enable      (valid_s6 | token_s6),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage7_word_clk)
   );
 
@@ -805,21 +811,21 @@ module vtx_ptr_gen
   vtx_clock_gate u_stage8_gate (
     .clk         (clk),
     .enable      (valid_s7 | token_s7),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage8_clk)
   );
 
   vtx_clock_gate u_stage8_word_gate (
     .clk         (clk),
     .enable      (valid_s7 | token_s7),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage8_word_clk)
   );
 
   vtx_clock_gate u_stage8_store_gate (
     .clk         (clk),
     .enable      (valid_s7 | token_s7),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (stage8_store_clk)
   );
 
@@ -1172,7 +1178,7 @@ module vtx_ptr_gen
     vtx_clock_gate u_gate (
       .clk         (clk),
       .enable      (size_written || cleared_q),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (difference_clk)
     );
 
@@ -1305,7 +1311,7 @@ module vtx_ptr_gen
     vtx_clock_gate u_gate (
       .clk         (clk),
       .enable      (clearing_last_slot),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (used_clk)
     );
 

@@ -41,6 +41,12 @@ module vtx_ptr_interp
   output logic        lop_event
 );
 
+  // every gate also opens while the unit is in reset, so that an asynchronous reset acts on
+  // its flip-flops in simulation when the reset is held from time zero and has no edge
+  logic gate_open;
+
+  assign gate_open = scan_en || !rst_n;
+
   // pointer indications
   localparam logic [2:0] IND_INVALID = 3'd0;
   localparam logic [2:0] IND_AIS = 3'd1;
@@ -92,7 +98,7 @@ module vtx_ptr_interp
   vtx_clock_gate u_fetch_gate (
     .clk         (clk),
     .enable      (in_valid),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (fetch_clock)
   );
 
@@ -155,7 +161,7 @@ module vtx_ptr_interp
   vtx_clock_gate u_wait_gate (
     .clk         (clk),
     .enable      (fetch_byte_q || fetch_reinit_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (wait_clock)
   );
 
@@ -202,7 +208,7 @@ module vtx_ptr_interp
   vtx_clock_gate u_decode_gate (
     .clk         (clk),
     .enable      (wait_byte_q || wait_reinit_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (decode_clock)
   );
 
@@ -350,14 +356,14 @@ module vtx_ptr_interp
   vtx_clock_gate u_update_fields_gate (
     .clk         (clk),
     .enable      (update_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (update_fields_clock)
   );
 
   vtx_clock_gate u_update_pointer_gate (
     .clk         (clk),
     .enable      (update_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (update_pointer_clock)
   );
 
@@ -568,14 +574,14 @@ module vtx_ptr_interp
   vtx_clock_gate u_write_word_gate (
     .clk         (clk),
     .enable      (write_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (write_word_clock)
   );
 
   vtx_clock_gate u_write_store_gate (
     .clk         (clk),
     .enable      (write_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (write_store_clock)
   );
 
@@ -739,14 +745,14 @@ module vtx_ptr_interp
   vtx_clock_gate u_held_status_gate (
     .clk         (clk),
     .enable      (held_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (held_status_clock)
   );
 
   vtx_clock_gate u_held_store_gate (
     .clk         (clk),
     .enable      (held_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (held_store_clock)
   );
 

@@ -37,6 +37,12 @@ module vtx_regfile #(
   input  logic [31:0] mem_rd_data
 );
 
+  // every gate also opens while the unit is in reset, so that an asynchronous reset acts on
+  // its flip-flops in simulation when the reset is held from time zero and has no edge
+  logic gate_open;
+
+  assign gate_open = scan_en || !rst_n;
+
   localparam logic [31:0] IdValue = 32'h4B56_5458;
 
   localparam logic [8:0] AddrId = 9'h000;
@@ -224,7 +230,7 @@ module vtx_regfile #(
   vtx_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (start),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (access_clock)
   );
 
@@ -270,7 +276,7 @@ module vtx_regfile #(
   vtx_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_state),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (read_clock)
   );
 
@@ -333,7 +339,7 @@ module vtx_regfile #(
   vtx_clock_gate u_int_enable_gate (
     .clk         (clk),
     .enable      (int_enable_write),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (int_enable_clk)
   );
 
@@ -363,7 +369,7 @@ module vtx_regfile #(
         vtx_clock_gate u_size_gate (
           .clk         (clk),
           .enable      (size_write[Index]),
-          .test_enable (scan_en),
+          .test_enable (gate_open),
           .gated_clk   (size_clk)
         );
 

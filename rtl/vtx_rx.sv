@@ -25,6 +25,12 @@ module vtx_rx
   output logic [11:0] align_event
 );
 
+  // every gate also opens while the unit is in reset, so that an asynchronous reset acts on
+  // its flip-flops in simulation when the reset is held from time zero and has no edge
+  logic gate_open;
+
+  assign gate_open = scan_en || !rst_n;
+
   // spe column regions
   localparam logic [1:0] REGION_POH = 2'd0;
   localparam logic [1:0] REGION_VT = 2'd1;
@@ -149,7 +155,7 @@ module vtx_rx
   vtx_clock_gate u_counted_gate (
     .clk         (clk),
     .enable      (port_en_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (counted_clock)
   );
 
@@ -193,7 +199,7 @@ module vtx_rx
     vtx_clock_gate u_difference_gate (
       .clk         (clk),
       .enable      (size_written || size_updated_q),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (difference_clock)
     );
 
@@ -332,7 +338,7 @@ module vtx_rx
     vtx_clock_gate u_effective_gate (
       .clk         (clk),
       .enable      (effective_load),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (effective_clock)
     );
 
@@ -389,7 +395,7 @@ module vtx_rx
   vtx_clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (counted_valid_q || reinit_slot),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (entry_clock)
   );
 
@@ -449,7 +455,7 @@ module vtx_rx
   vtx_clock_gate u_sized_gate (
     .clk         (clk),
     .enable      (entry_valid_q || entry_reinit_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (sized_clock)
   );
 
@@ -513,7 +519,7 @@ module vtx_rx
     vtx_clock_gate u_position_gate (
       .clk         (clk),
       .enable      (spe_byte && sized_sts_q == 4'(sts)),
-      .test_enable (scan_en),
+      .test_enable (gate_open),
       .gated_clk   (position_clock)
     );
 
@@ -640,7 +646,7 @@ module vtx_rx
   vtx_clock_gate u_mapped_gate (
     .clk         (clk),
     .enable      (sized_valid_q || sized_reinit_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (mapped_clock)
   );
 
@@ -710,7 +716,7 @@ module vtx_rx
   vtx_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (mapped_valid_q || mapped_reinit_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (out_clock)
   );
 
