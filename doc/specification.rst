@@ -1037,6 +1037,13 @@ were. The latch setup at each gate is checked at the slow corner with the
 OCV derate and the clock's setup uncertainty, with at least 0.3 ns of slack
 at placement.
 
+Every gate of the receivers, interpreters, generator, add-side timing and
+register file also passes the clock while its unit is in reset (its test
+enable is ``scan_en`` or the inverted reset), so that the asynchronous reset
+of a gated flip-flop also acts in a zero-delay simulation in which the reset
+is held from time zero and never has an edge. The silicon does not need it,
+since the reset acts without a clock.
+
 Between items, the gated data registers of the receivers, interpreters and
 generator keep their last value, where release 1.0 loaded whatever the
 previous stage held. Internal buses and idle memory address and data pins
@@ -1259,12 +1266,25 @@ Clock trees
      - the 144 packet flip-flops
 
 The core clock controller sits near the ``core_clk`` pin on the south edge.
-Its trunk runs north beside context row B and through the east channel of
-store row B into the spine, then west to the root of an H-tree at the
-spine's centre, about 1.18 mm in all. From the root the tree reaches the
-corners of the core in about 1.97 mm. Each SRAM clock pin hangs on the same
-leaf nets as the flip-flops that capture its read data, so it never arrives
-after them.
+Its trunk runs north through the east channel of store row B into the
+spine. There it branches to three taps, one at the centre of the sinks of
+each part of the core: the spine with the store-row channels, and the north
+and south bands beyond the store rows, which the east channels reach. The
+tree builder works below each tap alone, so no branch crosses a macro row
+back and forth. The taps are balanced at their trunks, by buffers ahead of
+the earlier taps, so that the ungated flip-flops of the three parts arrive
+together on average.
+
+A clock gate and its own small tree take 0.6 to 0.9 ns, so a gate's clock
+pin hangs higher in the tree than the ungated flip-flops of its part. Each
+gate moves up its own branch towards its tap to the net whose arrival, plus
+the branch's delay, best meets the mean arrival of the ungated flip-flops
+below that tap. A gate far from that net's driver, or a net without room,
+takes a twin of the driver, placed at the centre of the gates that it
+drives. Leaves that still arrive early get one buffer ahead of their driver
+in each round. Each SRAM clock pin hangs on the same leaf nets as the
+flip-flops that capture its read data, which are never gated, so it never
+arrives after them.
 
 The packet bus stays in the spine over its whole width, so it crosses no
 macro. Its two flop stages sit at about one third and two thirds of the

@@ -172,6 +172,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 680,932 um2, 55.7%
+   * - `First record run of the gated design <gating_first_runs.rst>`_ (commit 937e273)
+     - global route, stopped (GRT-0232) after the first repair round
+     - -3.429 ns at global route
+     - \-
+     - -825.145 ns at global route
+     - -0.326 ns at global route
+     - 2 before the extra iterations, then too high to route
+     - \-
+     - 32,061 placed cells, 53.3%
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -42,6 +42,7 @@ last landed commit whose time is on record, e6cb51b.
 | Slew, capacitance and fanout limits | met | electrical 28 of 28 | release run of 3f386fb |
 | Static IR drop | 3% per rail | 0.172% (2.06 mV), static, supplies ideal at the TopMetal1 pins | release run of 3f386fb |
 | Power on the workload, typical corner | reported | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW) | release run of 3f386fb |
+| Power goal of release 1.1, same workload window | at most 75.0 mW | not measured yet: no routed layout of the gated design (see Status) | |
 | Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | release run of 3f386fb |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run of 3f386fb |
 | Size | about 30,000 cells as placed | 36,522 placed and routed; 25,357 synthesized (23,052 logic) | release run of 3f386fb |
@@ -51,6 +52,48 @@ last landed commit whose time is on record, e6cb51b.
 | Bench runs | 40 s | 76 s for the seven runs | release run of 3f386fb |
 
 ## Status
+
+Release 1.1, clock gating throughout for at most 75.0 mW on the workload, is
+under way and not signed off. The targets table gives release 1.0, the
+signed-off design, which is rebuilt from its commit by `git checkout 3f386fb`
+and `make signoff`.
+
+What release 1.1 has so far:
+
+- The RTL gates the configuration copies, the per-STS-1 position entries and
+  the pipeline stages of the receivers, interpreters, generator, add-side
+  timing and register file: 99 new gates, 123 `sg13g2_slgcp_1` in the
+  synthesized netlist of 24,292 cells (25,357 in release 1.0). The
+  specification's clock gating section gives each group, its gate and its
+  enable, and the review table findings G1 to G5 with their tests.
+- The locked testbench passes all seven runs, and the command's function
+  checks gave coverage of 98.2% of lines and 98.1% of branches and 29 of 30
+  and 19 of 20 mutants, with the survivors of release 1.0 (a run on the RTL
+  of commit 2ae7c81, before the gates were opened in reset). The unit benches
+  have a case for each of G2, G4 and G5, and `make gating-bad` sees each fail
+  on its bad copy.
+- The clock gate enables keep 2.914 ns of slack at placement (1.144 ns with
+  the tree of commit d6375a0 and placement estimates), against 0.3 ns
+  required.
+- That tree reached every core_clk sink in 2.478 to 2.901 ns on placement
+  estimates, with 205 delayed leaves against 716 in release 1.0
+  (`runs/gating_first_runs.rst`).
+
+What is open:
+
+- The first record run, `make signoff SIGNOFF_ARGS=--record` on a fresh
+  clone of commit 937e273, stopped in global routing (GRT-0232). Most gates
+  hang on twins of the tap roots, each of which drives up to eight gates
+  spread over its part, about 60 mm of clock wire from three points. Two
+  other tree builds, one with a tree of its own for each part's gates and one
+  with the twins placed at their gates, missed the 3.0 ns insertion target
+  at placement (3.626 and 3.134 ns). The tree is the next work.
+- So there is no routed layout, power figure, clock report or sign-off run of
+  the gated design yet, and the record and release runs of release 1.1 are
+  still to come. The integration notes give release 1.0.
+- The bench runs take 93 to 114 s together with the gates, against 76 s
+  before and the 40 s aimed at, because the kit's clock gate model slows the
+  simulation.
 
 Release 1.0 is declared at commit 3f386fb, and the design is signed off. Its
 release run from a clean checkout gave SIGNOFF PASS in release mode with
@@ -77,13 +120,16 @@ commit 0ee3e88 on a fresh clone also gave SIGNOFF PASS, with +0.460 ns of
 setup from yet another detailed route, and its new bad case failed as it
 must (`runs/signoff_0ee3e88.rst`).
 
-The RTL changed once after the freeze at commit 2000018: the interpreter no
-longer decodes a V2 whose V1 it has not seen since alignment (commit
-420f19e), for the failing run test=first_pointer. `doc/design_review.rst`
-names the test or run that covers each review finding.
+Release 1.0's RTL changed once after its freeze at commit 2000018: the
+interpreter no longer decodes a V2 whose V1 it has not seen since alignment
+(commit 420f19e), for the failing run test=first_pointer. The clock gating
+of release 1.1 is the second change, with the power report of release 1.0 as
+its reason. `doc/design_review.rst` names the test or run that covers each
+review finding.
 
-Nothing of the specification's targets is open. The bench's run time
-(76 s against the 40 s aimed at) and the items below are known and listed.
+For release 1.0 nothing of the specification's targets is open. The bench's
+run time and the items below are known and listed. They were written for
+release 1.0, and its figures are those of its runs.
 
 Known weaknesses:
 
@@ -198,5 +244,8 @@ still does not repeat exactly from run to run (see the known weaknesses).
 | `tests/run_bench.sh [run ...]` | the top-level testbench alone, under Verilator |
 | `scripts/run_unit_tests.sh` | the unit benches |
 | `make interp-collision-bad` | the interpreter's unit bench on a copy whose write unit meets the generator's reads, which must fail |
+| `make gate-enables` | the clock gate enables in every mode at the slow corner, worst ten per mode (`GATE_STAGE`, default the placement); `make gate-enables-bad` is its late-enable case |
+| `make gating-bad` | six unit-bench runs on copies with one clock gating fault each (review findings G2, G4, G5), which must fail |
+| `make power-table` | power by class and clock gate duty from the sign-off power check's per-instance report and activity (after `make signoff`) |
 
 Build products go to `build/`, which may be a link to a cache folder.
