@@ -29,6 +29,12 @@ derate and setup uncertainty, ideal clocks:
    u_add_timing/g_entry[11].u_gate/u_cell    core_clk  3.335  9  u_add_timing/sts_q[3]$_DFF_PN0_
    u_add_timing/g_entry[8].u_gate/u_cell     core_clk  3.362  9  u_add_timing/sts_q[3]$_DFF_PN0_
 
+On commit adfa0b6, whose gates also open in reset, the CI rehearsal's
+placement (31,476 cells, 53.1%) gave 2.429 ns, the worst at
+``u_regfile/g_size_bank[2].g_size_word[1]``, whose enable decodes the access
+address as in release 1.0, and core_clk setup of -0.011 ns at two endpoints
+with ideal clocks.
+
 Capture mode gives the same list, and shift the same gates on scan_clk. With
 the tree of commit d6375a0 and placement estimates (``GATE_STAGE=4_2_repair``)
 the worst is 1.144 ns at ``u_add_timing/g_entry[3].u_gate``, because the

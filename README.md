@@ -63,7 +63,8 @@ What release 1.1 has so far:
 - The RTL gates the configuration copies, the per-STS-1 position entries and
   the pipeline stages of the receivers, interpreters, generator, add-side
   timing and register file: 99 new gates, 123 `sg13g2_slgcp_1` in the
-  synthesized netlist of 24,292 cells (25,357 in release 1.0). The
+  synthesized netlist of 23,785 cells at commit adfa0b6 (25,357 in release
+  1.0). The
   specification's clock gating section gives each group, its gate and its
   enable, and the review table findings G1 to G5 with their tests.
 - The locked testbench passes all seven runs, and the command's function
@@ -72,9 +73,11 @@ What release 1.1 has so far:
   of commit 2ae7c81, before the gates were opened in reset). The unit benches
   have a case for each of G2, G4 and G5, and `make gating-bad` sees each fail
   on its bad copy.
-- The clock gate enables keep 2.914 ns of slack at placement (1.144 ns with
-  the tree of commit d6375a0 and placement estimates), against 0.3 ns
-  required.
+- The clock gate enables keep 2.429 ns of slack at placement in the CI
+  rehearsal of commit adfa0b6, the worst at the register file's size words,
+  against 0.3 ns required. With the tree of commit d6375a0 and placement
+  estimates, on the RTL before the gates were opened in reset, the worst was
+  1.144 ns.
 - That tree reached every core_clk sink in 2.478 to 2.901 ns on placement
   estimates, with 205 delayed leaves against 716 in release 1.0
   (`runs/gating_first_runs.rst`).
