@@ -67,12 +67,17 @@ What release 1.1 has so far:
   1.0). The
   specification's clock gating section gives each group, its gate and its
   enable, and the review table findings G1 to G5 with their tests.
-- The locked testbench passes all seven runs, and the command's function
-  checks gave coverage of 98.2% of lines and 98.1% of branches and 29 of 30
-  and 19 of 20 mutants, with the survivors of release 1.0 (a run on the RTL
-  of commit 2ae7c81, before the gates were opened in reset). The unit benches
+- The locked testbench passes all seven runs. A CI rehearsal of commit
+  adfa0b6 (`.ci/run` on a fresh clone with an empty HOME) passed 9 of 9 in
+  833 s, and its function checks gave coverage of 98.25% of lines and
+  98.08% of branches and 29 of 30 and 18 of 20 mutants. The unit benches
   have a case for each of G2, G4 and G5, and `make gating-bad` sees each fail
   on its bad copy.
+- Besides the two survivors of release 1.0, that draw has a new one, 99: the
+  lost reset of `u_rx_a.mapped_valid_q`. The flip-flop loads `sized_valid_q`
+  on every edge, which is held at zero in reset, and every output it reaches
+  (`out_valid` and the data behind it) has a reset of its own, so no port can
+  differ. This is an argument, not a proof; the command left it undecided.
 - The clock gate enables keep 2.429 ns of slack at placement in the CI
   rehearsal of commit adfa0b6, the worst at the register file's size words,
   against 0.3 ns required. With the tree of commit d6375a0 and placement
