@@ -117,6 +117,20 @@ of wire from one point, about 60 mm in all. The worst path at global route
 started at ``u_interp_b/write_trib_q[7]``, whose net had a slew of 2.1 ns.
 The incremental route of the second repair round then failed.
 
+The same tree on commit adfa0b6
+-------------------------------
+
+The tree of commit d6375a0 on the placement of commit adfa0b6, taken from
+its CI rehearsal, reached the core sinks in 2.499 to 2.983 ns on placement
+estimates, with 306 delayed leaves, and pkt_clk's in 1.892 to 2.096 ns. Its
+global route had no overflow after the first pass, with 27.64% of the
+resources in use and 4,199,896 um of wire, but read -7.587 ns of setup
+(TNS -861.932 ns) on the routed estimates. The first repair round routed
+incrementally this time and left -2.133 ns (TNS -21.297 ns, hold
+-0.307 ns). The second round was still running when this record was
+written, and the cause of the large setup misses on global-route estimates
+was not read.
+
 Workload on the netlist
 -----------------------
 
@@ -161,4 +175,5 @@ What is open
 - The gate-level and power checks of the command have not run on a netlist
   of commit adfa0b6.
 - No routed layout, power figure or sign-off run of the gated design exists
-  yet.
+  yet, and the setup misses at global route (-3.4 to -7.6 ns before repair)
+  are not understood.
