@@ -52,7 +52,11 @@ proc place_sram {name x y orientation} {
 
 # The macro pins lie on the lower long edge. R0 faces them south and MX faces them north,
 # and neither turns the Metal4 supply bars.
-set pair_x [expr {[lindex $store_x 0] + $wide_width + 2 * $macro_halo}]
+# The status memory of each pair stands east of the store row's west channel, so the channel
+# runs on through the pair row to the band. With the status memory 20 um from the context
+# memory, nets between the south band and the spine near that channel had only the 20 um slot
+# between them: global routing took such a net of 480 um round the row in 2,040 um.
+set pair_x [expr {[lindex $store_x 0] + $wide_width + $channel}]
 place_sram u_ctx_b/u_mem [lindex $store_x 0] $ctx_b_y R0
 place_sram u_stat_b/u_mem $pair_x $ctx_b_y R0
 place_sram u_es_lo_b/u_mem [lindex $store_x 0] $store_b_y MX
