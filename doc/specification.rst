@@ -1010,8 +1010,8 @@ flip-flops keeps its multiplexer.
      - a push into that bank
 
 The SRAM read capture registers stay on ungated clocks, because each macro's
-clock pins hang on the leaf of its capture flip-flops, and a gated leaf would
-stop the macro during the sweep and in any cycle without a read. The valid,
+clock pins hang on the branch of its capture flip-flops, and a gated branch
+would stop the macro during the sweep and in any cycle without a read. The valid,
 token, read and re-initialization bits of every pipeline stay ungated too, so
 a stage empties in the cycle after its last item. Neither are the packet
 stages, the controllers, the synchronizers, the queue pointers and the port
@@ -1199,8 +1199,12 @@ two memories and the four store macros within the spine. Each context row is pla
 back to back with its store row, 20 um apart, since neither has pins on the
 facing edges. The context and status memories of a port sit side by side in
 the context row, the context memory in line with the west store macro and
-the status memory east of it, which leaves the store row's west channel open
-where possible. The interpreters reach the store pins through both channels.
+the status memory in line with the middle one, so that the store row's west
+channel runs on, 100 um wide, through the context row to the band. With the
+status memory 20 um from the context memory, nets between the south band and
+the spine near that channel passed only through the 20 um slot between the
+two: global routing took one such net of 480 um round the rows in 2,040 um.
+The interpreters reach the store pins through both channels.
 The generator's status read address leaves the spine through one register
 stage, and the captured status word returns through another.
 
@@ -1275,16 +1279,29 @@ back and forth. The taps are balanced at their trunks, by buffers ahead of
 the earlier taps, so that the ungated flip-flops of the three parts arrive
 together on average.
 
+A gate whose flip-flops lie in more than one part gets a clone in each
+further part, on the same enable, test enable and clock, which takes that
+part's flip-flops; each gate and clone stands at the centre of its
+flip-flops. So no gated branch crosses a macro row. Built without the
+clones, 53 clock nets crossed a row, against 8 in release 1.0, and took the
+channels from the signal nets.
+
 A clock gate and its own small tree take 0.6 to 0.9 ns, so a gate's clock
 pin hangs higher in the tree than the ungated flip-flops of its part. Each
 gate moves up its own branch towards its tap to the net whose arrival, plus
 the branch's delay, best meets the mean arrival of the ungated flip-flops
-below that tap. A gate far from that net's driver, or a net without room,
-takes a twin of the driver, placed at the centre of the gates that it
-drives. Leaves that still arrive early get one buffer ahead of their driver
-in each round. Each SRAM clock pin hangs on the same leaf nets as the
-flip-flops that capture its read data, which are never gated, so it never
-arrives after them.
+below that tap. A net without room takes a twin of its driver, placed
+beside it on the same input. Leaves that still arrive early get one buffer
+ahead of their driver in each round.
+
+Both clock pins of each SRAM hang on a buffer of their own, beside the
+driver of its input net, so that the wire to the pins loads that buffer
+alone. Its input is the lowest net of the branch of the macro's capture
+flip-flops whose arrival, with the buffer, leaves the pins 0.04 ns ahead of
+the earliest capture flip-flop; the capture flip-flops are never gated, so
+the macro never clocks after them. Capture flip-flops that still arrive
+within the margin get a buffer ahead of their leaf, as long as no sink below
+that leaf passes the tree's latest arrival, or move to a later leaf nearby.
 
 The packet bus stays in the spine over its whole width, so it crosses no
 macro. Its two flop stages sit at about one third and two thirds of the

@@ -144,35 +144,97 @@ set core_root [build_trunk core_trunk $net [list $x $y $trunk_x $y $trunk_x $spi
   sg13g2_buf_16 $trunk_step]
 set core_top [[$core_mux findITerm X] getNet]
 
-# core taps
-# Two macro rows lie between the spine and each outer band, and a tree that splits the whole
-# core geometrically sends its branches back and forth across them. The core tree therefore
-# starts from three taps, each at the centre of the sinks of one part of the core: the spine
-# with the store-row channels, which open onto it, and the two bands beyond the store rows,
-# which the east channels reach. The branches to the taps leave the trunk where it enters the
-# spine, and an outer tap keeps clear of the keep-out of the macro row beside it.
+# parts of the core
+# Two macro rows lie between the spine and each outer band. The spine part holds the spine
+# with the store-row channels, which open onto it; the north and south parts hold the bands
+# beyond the store rows, which the east channels reach.
 set store_a_top [edge_of u_es_lo_a/u_mem yMax]
 set store_b_bottom [edge_of u_es_lo_b/u_mem yMin]
+
+proc part_at {y} {
+  global store_a_top store_b_bottom
+  return [expr {$y > $store_a_top ? "north" : ($y < $store_b_bottom ? "south" : "spine")}]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# clock gates by part
+# A gate whose registers lie in more than one part gets a clone in each further part, on the
+# same enable, test enable and clock, which takes that part's registers. Without the clones the
+# builder clustered a gate's registers across a macro row: 53 clock nets crossed a row, against
+# 8 in release 1.0, through the same channels as the signal nets, and global routing lengthened
+# 381 nets by 316 mm in all, which read -7.6 ns of setup there. The gate keeps the part with
+# most registers, and each gate and clone moves to the centre of its registers.
+set gate_clones 0
+set core_loads {}
+foreach load $loads {
+  lappend core_loads $load
+  set gate [$load getInst]
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set by_part {}
+  foreach sink [loads_of $gated_net] {
+    lassign [location_of [$sink getInst]] x y
+    dict lappend by_part [part_at $y] $sink
+  }
+  set kept ""
+  dict for {part sinks} $by_part {
+    if {$kept eq "" || [llength $sinks] > [llength [dict get $by_part $kept]]} {
+      set kept $part
+    }
+  }
+  dict for {part sinks} $by_part {
+    lassign [centre_of $sinks] x y
+    if {$part eq $kept} {
+      $gate setLocation [microns $x] [microns $y]
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$part"]
+    $clone setLocation [microns $x] [microns $y]
+    $clone setPlacementStatus PLACED
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_$part"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    move_loads $sinks $net
+    lappend core_loads [$clone findITerm CLK]
+    incr gate_clones
+    puts [format "%s: clone in the %s part, %d of %d registers" [$gate getName] $part [llength $sinks] \
+      [expr {[llength [loads_of $gated_net]] + [llength $sinks]}]]
+  }
+}
+set loads $core_loads
+puts "clock gates by part: $gate_clones clones"
+
+# core taps
+# A tree that splits the whole core geometrically sends its branches back and forth across
+# the macro rows. The core tree therefore starts from three taps, each at the centre of the
+# sinks of one part. The branches to the taps leave the trunk where it enters the spine, and
+# an outer tap keeps clear of the keep-out of the macro row beside it.
 set north_floor [expr {[edge_of u_ctx_a/u_mem yMax] + 2 * $macro_halo}]
 set south_ceiling [expr {[edge_of u_ctx_b/u_mem yMin] - 2 * $macro_halo}]
 set parts {spine {} north {} south {}}
 foreach load $loads {
   lassign [location_of [$load getInst]] x y
-  set part [expr {$y > $store_a_top ? "north" : ($y < $store_b_bottom ? "south" : "spine")}]
-  dict lappend parts $part $load
+  dict lappend parts [part_at $y] $load
 }
 set core_taps {}
 foreach part {spine north south} {
   set members [dict get $parts $part]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $members {
-    lassign [location_of [$load getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set tap_x [expr {$sum_x / [llength $members]}]
-  set tap_y [expr {$sum_y / [llength $members]}]
+  lassign [centre_of $members] tap_x tap_y
   switch $part {
     spine {
       set tap_y $spine_middle
@@ -631,12 +693,20 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock pins on the capture leaves
-# Both clock pins of a macro join the capture leaf that is earliest once its distance from the
-# clock pins is counted, so the macro never clocks after its capture flops. The leaf's driver
-# moves to just outside the keep-out in front of the clock pins, so that they come first on
-# their own leaf net.
+# SRAM clock pins
+# Both clock pins of a macro hang on a buffer of their own, which is fed from the branch of the
+# capture leaf that is earliest once its distance from the clock pins is counted. The buffer's
+# input net is the lowest net of that branch whose arrival, with the buffer's delay, leaves the
+# pins the margin ahead of the earliest capture flop. The clock pins then need not wait for a
+# capture leaf: hung on such a leaf, with its driver moved to the pins, a macro clocked 0.13 to
+# 0.18 ns after the mean of its part, and its capture flops, delayed to follow it, set the
+# insertion delay of the whole core tree at 3.03 ns. The buffer stands beside the driver of its
+# input net, so the wire to the pins loads the buffer alone: placed at the pins, its wire on a
+# net high in the tree delayed every sink below that net by 0.04 ns.
 set sram_distance_weight 0.2e-3
+set sram_margin 0.04
+set sram_buffer_delay 0.2
+set sram_buffers 0
 foreach macro $srams {
   set flops [capture_flops $macro]
   if {![llength $flops]} {
@@ -646,31 +716,39 @@ foreach macro $srams {
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
   set chosen ""
+  set first ""
   foreach flop $flops {
     set net [[$flop findITerm CLK] getNet]
-    if {[llength [loads_of $net]] > $fanout_limit - 2} {
-      continue
+    set time [arrival [$flop findITerm CLK] core_clk]
+    if {$first eq "" || $time < $first} {
+      set first $time
     }
     set reach [distance [[driver_of $net] getInst] $pin_x $pin_y]
-    set score [expr {[arrival [$flop findITerm CLK] core_clk] + $sram_distance_weight * $reach}]
+    set score [expr {$time + $sram_distance_weight * $reach}]
     if {$chosen eq "" || $score < $best_score} {
       set chosen $net
       set best_score $score
     }
   }
-  if {$chosen eq ""} {
-    error "[$macro getName]: no capture leaf has room for the clock pins"
+  set wanted [expr {$first - $sram_margin - $sram_buffer_delay}]
+  set net $chosen
+  while {1} {
+    set driver [[driver_of $net] getInst]
+    if {[arrival [driver_of $net] core_clk] <= $wanted || [is_trunk $net]
+        || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  set input [room_on $net $fanout_limit]
+  lassign [location_of [[driver_of $input] getInst]] x y
+  set pins [add_buffer sram_clock_$sram_buffers sg13g2_buf_8 $x $y $input]
+  incr sram_buffers
   foreach pin {A_CLK B_CLK} {
-    [$macro findITerm $pin] connect $chosen
+    [$macro findITerm $pin] connect $pins
   }
-  set driver [[driver_of $chosen] getInst]
-  set box [$macro getBBox]
-  set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set offset [expr {2 * $macro_halo}]
-  set y [expr {$pin_y > $middle ? $pin_y + $offset : $pin_y - $offset}]
-  $driver setLocation [microns $pin_x] [microns $y]
-  puts [format "%s: clock pins on %s, %d capture flops" [$macro getName] [$chosen getName] [llength $flops]]
+  puts [format "%s: clock pins on %s from %s, earliest capture flop at %.3f ns" [$macro getName] \
+    [$pins getName] [$net getName] $first]
 }
 estimate_parasitics -placement
 
@@ -730,17 +808,26 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # SRAM clock pins against their capture flops
-# Every capture flop on another leaf must clock at least the margin after its macro's clock
-# pins, and one on the macro's own leaf no earlier than the pins. The margin covers the gap
-# between these estimates and extraction, which moved the pins against their earliest flop by
-# up to 0.026 ns on the routed layout. A capture leaf that still arrives earlier gets one more
-# buffer ahead of its driver in each round, as far as the latest arrival of the tree allows. An
-# early flop on the macro's own leaf, or on a leaf that may not be delayed, moves to the nearest
-# leaf with room that arrives late enough, or else gets a buffer of its own on its leaf. This
+# Every capture flop must clock at least the margin after its macro's clock pins (a flop on the
+# pins' own net, which the clock buffer of the pins no longer has, no earlier than the pins).
+# The margin covers the gap between these estimates and extraction, which moved the pins against
+# their earliest flop by up to 0.026 ns on the routed layout. A capture leaf that still arrives
+# earlier gets one more buffer ahead of its driver in each round, as long as no sink below that
+# driver passes the latest arrival of the tree. A flop on a leaf that may not be delayed moves to
+# the nearest leaf with room that arrives late enough, or else gets a buffer of its own. This
 # runs after the scan balance and legalizes before each measurement, because legalization alone
 # once moved a pin 0.027 ns against its flops.
-set sram_margin 0.04
 set leaf_reach 80.0
+
+# The latest sink below a net, through every buffer and gate under it. A capture flop may hang
+# on a net that feeds further buffers, and a delay ahead of its driver delays them all.
+proc latest_below {net} {
+  set latest 0.0
+  foreach sink [all_sinks $net] {
+    set latest [expr {max($latest, [arrival $sink core_clk])}]
+  }
+  return $latest
+}
 set capture_delays 0
 set leaves {}
 foreach sink [all_sinks $core_top] {
@@ -782,7 +869,7 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       lassign [dict get $leaf_times $net] first last
-      if {$net ne $own_leaf && $last + $delay_step <= $core_ceiling} {
+      if {$net ne $own_leaf && [latest_below $net] + $delay_step <= $core_ceiling} {
         if {![dict exists $done $net]} {
           delay_leaf $net "[$net getName]_align_$round"
           dict set done $net 1

@@ -9,7 +9,7 @@ set stages {3_2_placed 3_3_chains 4_1_cts 4_2_repair 5_1_grt 5_2_route 5_3_eco}
 set causes {
   "clock tree" {
     {^(core|pkt|reg|scan)_clk_port$} {^(core_trunk|core_spine|core_north|core_south)_[0-9]+$}
-    {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$}
+    {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$} {^sram_clock_[0-9]+$}
     {^clkbuf} {^clkload}
   }
   "clock delay" {
