@@ -1276,8 +1276,8 @@ each part of the core: the spine with the store-row channels, and the north
 and south bands beyond the store rows, which the east channels reach. The
 tree builder works below each tap alone, so no branch crosses a macro row
 back and forth. The taps are balanced at their trunks, by buffers ahead of
-the earlier taps, so that the ungated flip-flops of the three parts arrive
-together on average.
+the earlier taps, so that the latest ungated flip-flops of the three parts
+arrive together.
 
 A gate whose flip-flops lie in more than one part gets a clone in each
 further part, on the same enable, test enable and clock, which takes that

@@ -421,8 +421,11 @@ foreach net $tree_roots {
 # The outer taps hang later on the trunk than the spine tap, by 0.3 to 0.7 ns at their roots,
 # and the early leaves of the spine were then each delayed up to the latest sink, over 3,000
 # delay buffers that switch on every edge. The parts are balanced at the taps instead. Each
-# tap whose ungated flops arrive on average earlier than the latest part's gets buffers ahead
-# of its first trunk buffer, a round at a time, until it lies within the tolerance.
+# tap whose latest ungated flop arrives earlier than that of the latest part gets buffers ahead
+# of its first trunk buffer, a round at a time, until it lies within the tolerance. The latest
+# flop and not the mean is balanced, because the spine's tree spreads wider than the bands':
+# balanced on the means, the spine took three buffers, its leaves set the insertion delay
+# alone (all 237 sinks over 2.93 ns on the routed layout) and reached 2.991 ns.
 set tap_tolerance 0.06
 set tap_buffer_delay 0.09
 for {set round 0} {$round < 4} {incr round} {
@@ -436,7 +439,7 @@ for {set round 0} {$round < 4} {incr round} {
         lappend times [arrival $sink core_clk]
       }
     }
-    dict set tap_means $part [mean $times]
+    dict set tap_means $part [tcl::mathfunc::max {*}$times]
   }
   set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
   set added 0
