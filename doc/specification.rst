@@ -1277,7 +1277,8 @@ and south bands beyond the store rows, which the east channels reach. The
 tree builder works below each tap alone, so no branch crosses a macro row
 back and forth. The taps are balanced at their trunks, by buffers ahead of
 the earlier taps, so that the latest ungated flip-flops of the three parts
-arrive together.
+arrive together, each tap staying up to one buffer short of the latest part
+rather than passing it.
 
 A gate whose flip-flops lie in more than one part gets a clone in each
 further part, on the same enable, test enable and clock, which takes that

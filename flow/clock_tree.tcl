@@ -422,12 +422,14 @@ foreach net $tree_roots {
 # and the early leaves of the spine were then each delayed up to the latest sink, over 3,000
 # delay buffers that switch on every edge. The parts are balanced at the taps instead. Each
 # tap whose latest ungated flop arrives earlier than that of the latest part gets buffers ahead
-# of its first trunk buffer, a round at a time, until it lies within the tolerance. The latest
-# flop and not the mean is balanced, because the spine's tree spreads wider than the bands':
-# balanced on the means, the spine took three buffers, its leaves set the insertion delay
-# alone (all 237 sinks over 2.93 ns on the routed layout) and reached 2.991 ns.
+# of its first trunk buffer, a round at a time, until it lies within the tolerance. The count
+# is rounded down with the delay that one such buffer measured ahead of the spine tap (0.104 ns),
+# so a tap stays up to one buffer short of the latest part rather than passing it. Counted with
+# 0.09 ns, the spine took three buffers and passed the south tap by 0.015 ns; the gates and SRAM
+# buffers hung on its branches later slowed them further, and its leaves alone set the insertion
+# delay on the routed layout (all 237 sinks over 2.93 ns, 3.004 ns at the latest).
 set tap_tolerance 0.06
-set tap_buffer_delay 0.09
+set tap_buffer_delay 0.105
 for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -519,6 +521,10 @@ dict for {gate path} $gate_branches {
   puts [format "goal below %s: %.3f ns over %d flops" [$tap getName] [dict get $goals $tap] [llength $ungated]]
 }
 
+# A net with room for one more load: the net itself, a twin of its driver with room, or a new
+# twin beside the driver. The twin's input takes room the same way, so no net ends with more
+# than the limit: taken from a full input, the twins of a tap root's first buffer gave the tap
+# root nine loads, over the Liberty fanout limit.
 proc room_on {net limit} {
   global twins
   if {[llength [loads_of $net]] < $limit} {
@@ -535,7 +541,7 @@ proc room_on {net limit} {
   lassign [location_of $driver] x y
   set count [expr {[dict exists $twins $net] ? [llength [dict get $twins $net]] : 0}]
   set name "[string map {/ _} [string map {\\ {}} [$driver getName]]]_gate_twin_$count"
-  set twin [add_buffer $name [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
+  set twin [add_buffer $name [[$driver getMaster] getName] $x $y [room_on [[$driver findITerm A] getNet] $limit]]
   dict lappend twins $net $twin
   return $twin
 }
