@@ -380,6 +380,14 @@ pkt_clk at the slow corner. The table is printed by
      - 0.342
      - 0.371
 
+Release 1.1, the clock-gated design, is not yet released. Its record run
+(commit 0eae8d3, ``runs/gating_closure.rst``) gives, in the same terms:
+core_clk 2.149, 2.466 and 2.855 ns at the slow corner and 0.941, 1.083 and
+1.273 ns at the fast one; pkt_clk 1.852, 1.904 and 2.165 ns, and 0.731,
+0.771 and 0.897 ns; reg_clk 0.737, 0.784 and 0.833 ns, and 0.318, 0.344 and
+0.371 ns (earliest, mean, latest). Its die is 2371.20 x 1591.38 um. These
+figures change until its release run.
+
 In capture the core and pkt trees carry the same paths as in functional
 mode. In shift scan_clk leaves each controller into its tree, so it arrives
 through the same buffers. Only functional mode was tabulated.
@@ -517,7 +525,9 @@ block's share only. It is measured from the TopMetal1 pins with the supply
 taken as ideal there, and the drop in the chip's grid above adds to it. The release run
 gives 0.172% (2.06 mV) at the workload's power of 83.00 mW at the typical
 corner. The chip's own drop down to the TopMetal1
-straps must be budgeted on top.
+straps must be budgeted on top. The record run of release 1.1, not yet
+released, gives 64.011 mW on the same workload window and a drop of 0.13%
+on VDD and 0.14% on VSS (1.63 mV).
 
 Hand-off views
 --------------

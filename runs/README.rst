@@ -182,6 +182,43 @@ dash means the run did not reach that step.
      - \-
      - 32,061 placed cells, 53.3%
 
+   * - `Gates split by part, west channels open <gating_closure.rst>`_ (variant build of commit f297199)
+     - GDS after the ECO stage; the command's power check alone
+     - +0.099 ns at global route after repair
+     - \-
+     - 0
+     - -0.007 ns after the ECO stage
+     - 0
+     - 0
+     - \-
+   * - `SRAM clock buffers <gating_closure.rst>`_ (variant build, the tree of commit 57ddd71)
+     - GDS after the ECO stage; own clock report failed (3.004 ns)
+     - +0.402 ns after the ECO stage (flow estimate)
+     - \-
+     - 0
+     - +0.043 ns after the ECO stage
+     - 0
+     - 0
+     - \-
+   * - `Record run of commit 57ddd71 <gating_closure.rst>`_
+     - sign-off, stopped after electrical (fanout 9) and gatesim (time-out) had failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - `Record run of commit 0eae8d3 <gating_closure.rst>`_
+     - GDS after the ECO stage, whole sign-off, SIGNOFF PASS; hand-off model comparison failed at the slow corner
+     - +0.530 ns
+     - \-
+     - 0
+     - +0.024 ns (shift)
+     - 0
+     - 0
+     - 675,940 um2 of cells, die 3,773,480 um2
+
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
 placement is ``placed.png``. The clock tree builds are in ``clock_tree.rst``.

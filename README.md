@@ -42,7 +42,7 @@ last landed commit whose time is on record, e6cb51b.
 | Slew, capacitance and fanout limits | met | electrical 28 of 28 | release run of 3f386fb |
 | Static IR drop | 3% per rail | 0.172% (2.06 mV), static, supplies ideal at the TopMetal1 pins | release run of 3f386fb |
 | Power on the workload, typical corner | reported | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW) | release run of 3f386fb |
-| Power goal of release 1.1, same workload window | at most 75.0 mW | not measured yet: no routed layout of the gated design (see Status) | |
+| Power goal of release 1.1, same workload window | at most 75.0 mW | 64.011 mW on the clock-gated design, not yet released (see Status) | record run of 0eae8d3 |
 | Coverage of the RTL | 90% lines and branches | 98.0% and 97.7% | release run of 3f386fb |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run of 3f386fb |
 | Size | about 30,000 cells as placed | 36,522 placed and routed; 25,357 synthesized (23,052 logic) | release run of 3f386fb |
@@ -54,54 +54,77 @@ last landed commit whose time is on record, e6cb51b.
 ## Status
 
 Release 1.1, clock gating throughout for at most 75.0 mW on the workload, is
-under way and not signed off. The targets table gives release 1.0, the
+under way: its record run gives SIGNOFF PASS with the power goal met, but its
+release run and hand-off are still to come, and one own check fails. The targets table gives release 1.0, the
 signed-off design, which is rebuilt from its commit by `git checkout 3f386fb`
-and `make signoff`.
+and `make signoff`. The figures of release 1.1 below come from the record run
+of commit 0eae8d3 (`make signoff SIGNOFF_ARGS=--record` on a fresh clone,
+`runs/gating_closure.rst`); the commits after it change documents only.
 
-What release 1.1 has so far:
+What release 1.1 has:
 
 - The RTL gates the configuration copies, the per-STS-1 position entries and
   the pipeline stages of the receivers, interpreters, generator, add-side
   timing and register file: 99 new gates, 123 `sg13g2_slgcp_1` in the
-  synthesized netlist of 23,785 cells at commit adfa0b6 (25,357 in release
+  synthesized netlist of 23,775 cells in the record run (25,357 in release
   1.0). The
   specification's clock gating section gives each group, its gate and its
   enable, and the review table findings G1 to G5 with their tests.
+- Power on the workload: 64.011 mW against 75.0 mW (83.02 mW in release
+  1.0): clock tree buffers 21.7 mW (28.3 mW before), delay cells 0.5 mW
+  (2.7), flip-flops on ungated leaves 10.5 mW (27.1) and 8.1 mW behind the
+  gates, SRAMs 15.5 mW (`make power-table`, `runs/gating_closure.rst`).
+- The clock tree meets its targets on the own clock report of the routed
+  layout in every mode: core_clk 2.376 to 2.855 ns (3.0 ns allowed), skew
+  0.479 ns; pkt_clk 2.165 ns latest, skew 0.114 ns; every SRAM clock pin
+  0.088 to 0.201 ns ahead of its earliest capture flip-flop (R12). A gate
+  whose flip-flops lie in more than one part of the core is cloned per part
+  (6 clones), each SRAM's clock pins hang on a buffer of their own, and the
+  taps are balanced on their latest ungated flip-flop.
+- The floorplan keeps its die, but each status memory now stands in line
+  with the middle store macro, so the west channel of each store row runs
+  through the context row. Through the 20 um slot that was left, global
+  routing had lengthened 381 nets by 316 mm and read -7.6 ns of setup;
+  now -1.117 ns before repair and +0.053 ns after it, as in release 1.0.
+- Clock gate enables on the routed layout: 2.283 ns of slack at the worst,
+  every mode, slow corner (2.671 ns at placement in the CI rehearsal).
+- The record run gave SIGNOFF PASS with 29 checks passed and renewed
+  `runs/signoff.csv`: setup +0.530 ns (func and capture, slow corner), hold
+  +0.024 ns at the worst (shift, fast corner), 23,775 synthesized cells, die
+  2371.20 x 1591.38 um (3,773,480 um2), 0 DRC markers (density rules not
+  run), LVS clean, electrical 28 of 28, static IR drop 0.14% (1.63 mV),
+  gate-level runs 14 of 14 (at most 1,039 s of processor time each),
+  coverage and mutants passed with survivors 1, 99 and 100. Every own script
+  and bad case of `make signoff` passed except the hand-off timing model
+  comparison (below), so `make` exited 1.
 - The locked testbench passes all seven runs. A CI rehearsal of commit
-  adfa0b6 (`.ci/run` on a fresh clone with an empty HOME) passed 9 of 9 in
-  833 s, and its function checks gave coverage of 98.25% of lines and
-  98.08% of branches and 29 of 30 and 18 of 20 mutants. The unit benches
-  have a case for each of G2, G4 and G5, and `make gating-bad` sees each fail
-  on its bad copy.
+  0eae8d3 (`.ci/run` on a fresh clone with an empty HOME) passed 9 of 9 in
+  974 s; its function checks left the survivors 1, 99 and 100 of the draw of
+  commit adfa0b6.
 - Besides the two survivors of release 1.0, that draw has a new one, 99: the
   lost reset of `u_rx_a.mapped_valid_q`. The flip-flop loads `sized_valid_q`
   on every edge, which is held at zero in reset, and every output it reaches
   (`out_valid` and the data behind it) has a reset of its own, so no port can
   differ. This is an argument, not a proof; the command left it undecided.
-- The clock gate enables keep 2.429 ns of slack at placement in the CI
-  rehearsal of commit adfa0b6, the worst at the register file's size words,
-  against 0.3 ns required. With the tree of commit d6375a0 and placement
-  estimates, on the RTL before the gates were opened in reset, the worst was
-  1.144 ns.
-- That tree reached every core_clk sink in 2.478 to 2.901 ns on placement
-  estimates, with 205 delayed leaves against 716 in release 1.0
-  (`runs/gating_first_runs.rst`).
 
 What is open:
 
-- The first record run, `make signoff SIGNOFF_ARGS=--record` on a fresh
-  clone of commit 937e273, stopped in global routing (GRT-0232). Most gates
-  hang on twins of the tap roots, each of which drives up to eight gates
-  spread over its part, about 60 mm of clock wire from three points. Two
-  other tree builds, one with a tree of its own for each part's gates and one
-  with the twins placed at their gates, missed the 3.0 ns insertion target
-  at placement (3.626 and 3.134 ns). The tree is the next work.
-- So there is no routed layout, power figure, clock report or sign-off run of
-  the gated design yet, and the record and release runs of release 1.1 are
-  still to come. The integration notes give release 1.0.
-- The bench runs take 93 to 114 s together with the gates, against 76 s
+- The hand-off timing model comparison of the record run fails at the slow
+  corner in every mode: the register port's read data (`cpu_rdata`) and one
+  packet output differ between the routed block and its Liberty model by up
+  to 0.059 ns, against 0.035 ns allowed (typical and fast pass, largest
+  0.034 and 0.018 ns). The cause is not yet found.
+- The gate-level runs of the locked bench take up to about 1,000 s of
+  processor time each (pointer_events; 380 s in release 1.0), against the
+  command's limit of 20 minutes. In a record run beside two other flows one
+  run passed the limit (`runs/gating_closure.rst`); in the record run of
+  commit 0eae8d3, alone on the machine, all passed.
+- The bench runs take 93 to 136 s together with the gates, against 76 s
   before and the 40 s aimed at, because the kit's clock gate model slows the
-  simulation.
+  simulation. The bench is locked for this release.
+- The release run of release 1.1 and its hand-off are still to come, and the
+  integration notes give release 1.0, with the record run's figures of
+  release 1.1 beside them.
 
 Release 1.0 is declared at commit 3f386fb, and the design is signed off. Its
 release run from a clean checkout gave SIGNOFF PASS in release mode with
