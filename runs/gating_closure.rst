@@ -327,7 +327,10 @@ timing model comparison, which failed at the slow corner in all three modes:
    PASS fast func: ... largest difference -0.0175 ns (cpu_rdata[29] setup)
 
 The failing ports are ``cpu_rdata`` bits (setup and hold, 0.035 to 0.059 ns)
-and ``pkt_out[59]`` (0.037 ns). The cause was not looked into in this run.
+and ``pkt_out[59]`` (0.037 ns). The ``cpu_rdata`` flip-flops
+(``u_cpu_if/cpu_rdata[*]``) are ungated reg_clk flip-flops in the clock
+class report of this run, so no functional gate lies on those paths; the
+cause was not found in this run.
 
 The release-1.0 detailed-route spread (+0.46 to +0.55 ns after the ECO
 stage) lay 0.027 to 0.117 ns inside the upper bound of the record that it

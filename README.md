@@ -113,12 +113,13 @@ What is open:
   corner in every mode: the register port's read data (`cpu_rdata`) and one
   packet output differ between the routed block and its Liberty model by up
   to 0.059 ns, against 0.035 ns allowed (typical and fast pass, largest
-  0.034 and 0.018 ns). The cause is not yet found.
+  0.034 and 0.018 ns). Those flip-flops are ungated reg_clk flip-flops; the
+  cause is not yet found.
 - The gate-level runs of the locked bench take up to about 1,000 s of
   processor time each (pointer_events; 380 s in release 1.0), against the
   command's limit of 20 minutes. In a record run beside two other flows one
-  run passed the limit (`runs/gating_closure.rst`); in the record run of
-  commit 0eae8d3, alone on the machine, all passed.
+  run went past the limit (`runs/gating_closure.rst`); in the record run of
+  commit 0eae8d3, with no other flow running, all passed.
 - The bench runs take 93 to 136 s together with the gates, against 76 s
   before and the 40 s aimed at, because the kit's clock gate model slows the
   simulation. The bench is locked for this release.
