@@ -575,11 +575,20 @@ otherwise count the clock port's driver into every arc.
 ``make handoff`` checks each Liberty model against the routed design. A
 timing session with the block as a macro (its LEF and Liberty) and the same
 SDC gives the setup and hold slack of every port, and these must agree with
-the routed design's own figures within 2 ps on inputs and 35 ps on outputs.
-An output keeps one delay table per edge, fitted to the late path, so the
-model's output hold is optimistic by up to 29 ps at the slow corner and
-9 ps at the fast one in the release run, which the 50 ps hold uncertainty
-of the specification covers. The model holds nominal delays, since its writer sets the timing
+the routed design's own figures within 2 ps on inputs and 15 ps on outputs.
+An output keeps one delay table per edge, built from the late path, so the
+model's output hold reads the late path too. The model and the routed
+design's figures are written in OpenROAD sessions of their own: the timer
+reduces each net's parasitics once, for the port loads set at that moment,
+and the model writer sets the port loads aside, so figures taken after it in
+the same session lost the wiring of the output port nets (up to 0.060 ns on
+``cpu_rdata`` at the slow corner). On the routed layout of commit 0eae8d3,
+checked so, the largest output difference was 4.3 ps at the slow corner,
+2.0 ps at the typical and 1.3 ps at the fast one. The release 1.0 run
+compared its models with figures taken in the model's session; its output
+differences (up to 29 ps, the largest on ``cpu_rdata``) have the sign that
+the lost wiring gives, but its layout was not checked again.
+The model holds nominal delays, since its writer sets the timing
 derates aside. Each model is written in an OpenROAD session of its own, with
 only its corner's Liberty and SPEF loaded, so that the fast model carries
 the fast corner's clock-to-output delays and no slow ones. The chip's own derate covers the clock-to-output arcs but not

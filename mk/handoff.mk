@@ -64,9 +64,18 @@ $(HANDOFF_DIR)/lib/khamsin_vtx_$(1).lib: $(HANDOFF_DIR)/sdc/khamsin_vtx_$(1).sdc
 	scripts/handoff_corner.tcl scripts/handoff_ports.tcl
 	@mkdir -p $$(@D)
 	STEP=model CORNER=$(call handoff_corner,$(1)) MODE=$(call handoff_mode,$(1)) DATABASE=$(HANDOFF_DATABASE) \
-		SPEF=$(call handoff_spef,$(call handoff_corner,$(1))) SDC=$$< OUTPUT=$$@ FIGURES=$(HANDOFF_WORK)/$(1).block \
+		SPEF=$(call handoff_spef,$(call handoff_corner,$(1))) SDC=$$< OUTPUT=$$@ \
 		$(HANDOFF_OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1
 	test -s $$@
+
+# the routed block's port figures, in a session of their own (see scripts/handoff_corner.tcl)
+$(HANDOFF_WORK)/$(1).block: $(HANDOFF_DIR)/sdc/khamsin_vtx_$(1).sdc \
+	scripts/handoff_corner.tcl scripts/handoff_ports.tcl
+	@mkdir -p $$(@D)
+	STEP=figures CORNER=$(call handoff_corner,$(1)) MODE=$(call handoff_mode,$(1)) DATABASE=$(HANDOFF_DATABASE) \
+		SPEF=$(call handoff_spef,$(call handoff_corner,$(1))) SDC=$$< FIGURES=$$@ \
+		$(HANDOFF_OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF_WORK)/figures_$(1).log 2>&1
+	test -s $$@ && test -s $$@.derated
 
 $(HANDOFF_WORK)/$(1).model: $(HANDOFF_DIR)/lib/khamsin_vtx_$(1).lib $(HANDOFF_DIR)/khamsin_vtx.lef scripts/handoff_top.tcl
 	LIBERTY=$$< LEF=$(HANDOFF_DIR)/khamsin_vtx.lef SDC=$(HANDOFF_DIR)/sdc/khamsin_vtx_$(1).sdc \
@@ -77,7 +86,7 @@ $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(view))))
 
 # checks of the views
 handoff-check: $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt \
-	$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/$(view).model)
+	$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/$(view).model $(HANDOFF_WORK)/$(view).block)
 	status=0; \
 	python3 scripts/handoff_check_lef.py $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt \
 		| tee $(HANDOFF_DIR)/abstract.rpt || status=1; \
@@ -93,11 +102,12 @@ handoff-check: $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt \
 # Each bad case must fail for its own reason, as in check-floorplan-bad. The stale model is
 # written from the routed database before the ECO stage and compared with the final layout.
 HANDOFF_STALE := $(HANDOFF_WORK)/stale_slow_func
-handoff-bad: $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt $(HANDOFF_WORK)/slow_func.model
+handoff-bad: $(HANDOFF_DIR)/khamsin_vtx.lef $(HANDOFF_DIR)/layout_facts.txt $(HANDOFF_WORK)/slow_func.model \
+	$(HANDOFF_WORK)/slow_func.block
 	DATABASE=$(HANDOFF_RESULTS)/5_2_route.odb OUTPUT=$(HANDOFF_STALE).spef \
 		$(HANDOFF_OPENROAD) tests/cases/handoff_stale_model/extract.tcl > $(HANDOFF_STALE)_extract.log 2>&1
 	STEP=model CORNER=slow MODE=func DATABASE=$(HANDOFF_RESULTS)/5_2_route.odb SPEF=$(HANDOFF_STALE).spef \
-		SDC=$(HANDOFF_DIR)/sdc/khamsin_vtx_slow_func.sdc OUTPUT=$(HANDOFF_STALE).lib FIGURES=$(HANDOFF_STALE).block \
+		SDC=$(HANDOFF_DIR)/sdc/khamsin_vtx_slow_func.sdc OUTPUT=$(HANDOFF_STALE).lib \
 		$(HANDOFF_OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF_STALE)_model.log 2>&1
 	LIBERTY=$(HANDOFF_STALE).lib LEF=$(HANDOFF_DIR)/khamsin_vtx.lef SDC=$(HANDOFF_DIR)/sdc/khamsin_vtx_slow_func.sdc \
 		FIGURES=$(HANDOFF_STALE).model $(HANDOFF_OPENROAD) scripts/handoff_top.tcl > $(HANDOFF_STALE)_top.log 2>&1

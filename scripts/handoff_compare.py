@@ -5,12 +5,14 @@ import sys
 
 # tolerances, ns
 # An input check in the model is the routed path's own margin, rounded to 0.01 ps. An output
-# keeps one clock-to-output table for each edge, fitted over the load and built from the late
-# path, so hold reads that path too. Its error reached 30 ps at the slow corner and 9 ps at
-# the fast one, and the output tolerance stays below the 50 ps hold uncertainty of the
+# keeps one clock-to-output table for each edge, built from the late path over the load, so
+# hold reads that path too. With the model and the routed figures each written in a session
+# of their own, the largest output difference on the routed layout of commit 0eae8d3 was
+# 4.3 ps at the slow corner, 2.0 ps at the typical and 1.3 ps at the fast one. The output
+# tolerance allows three times that, and stays far below the 50 ps hold uncertainty of the
 # specification, which then covers the model's error at the top.
 INPUT_TOLERANCE = 0.002
-OUTPUT_TOLERANCE = 0.035
+OUTPUT_TOLERANCE = 0.015
 
 parser = argparse.ArgumentParser(description="port figures of the routed block against its timing model")
 parser.add_argument("block")

@@ -25,9 +25,25 @@ if {$step eq "arrival"} {
   exit
 }
 
+# One session for each result
+# OpenSTA reduces each net's parasitics once, for the port loads set at that moment, and keeps
+# the reduction. write_timing_model sets the port loads aside while it times the block, so a
+# session that writes the model and then times the block lost the wiring of every output
+# port net: on cpu_rdata[29] at the slow corner the port buffer then saw 0.020 pF instead of
+# 0.033 pF, and the port's slack read 0.060 ns too good. The other way round, a model written
+# after the block was timed with its port loads counted that load into every output delay
+# (0.09 ns). The model and the routed block's figures are therefore written in sessions of
+# their own, each timing the block for the first time.
+
 # timing model
 read_sdc $::env(SDC)
-write_timing_model -library_name khamsin_vtx_${corner}_$mode $::env(OUTPUT)
+if {$step eq "model"} {
+  write_timing_model -library_name khamsin_vtx_${corner}_$mode $::env(OUTPUT)
+  exit
+}
+if {$step ne "figures"} {
+  error "unknown step $step"
+}
 
 # port figures of the routed design
 # write_timing_model sets the derates aside, so the model holds nominal delays. The routed
