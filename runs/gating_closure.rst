@@ -337,3 +337,52 @@ stage) lay 0.027 to 0.117 ns inside the upper bound of the record that it
 was judged against (+0.410 ns recorded, 0.167 ns either way: +0.243 to
 +0.577 ns). The renewed record holds +0.530 ns for release 1.1, whose spread
 over detailed routes has not been measured.
+
+The hand-off comparison: figures taken in the model's session
+-------------------------------------------------------------
+
+The failing figures were read again on the layout of that record run, in
+OpenROAD sessions of the slow corner with the hand-off SDC of func (scripts
+in the build folder, not committed):
+
+- The model read in a top of its own gave ``cpu_rdata[29]`` 7.8353 ns of
+  setup slack and 0.8133 ns of hold, as in the comparison.
+- The routed block, timed in a fresh session, gave 7.8342 ns and 0.8140 ns:
+  the model agreed within 1.1 ps.
+- The comparison's routed figure, 7.8946 ns, came from the session that had
+  first written the model. There the port buffer ``output14159``
+  (``sg13g2_buf_1``, 60 um west and 11 um north of its pin) drove 0.0200 pF, the port load
+  alone, against 0.0332 pF in a fresh session: the wiring of the port net
+  (0.0132 pF) was gone, and the buffer's delay fell from 0.302 to 0.252 ns.
+
+The timer reduces a net's parasitics once, for the port loads set at that
+moment, and the model writer sets the port loads aside while it times the
+block, so the figures taken after it in the same session lost the wiring of
+every output port net. The ports that failed were those with the longest port
+nets (``cpu_rdata[29]`` 0.0132 pF, ``cpu_rdata[20]`` 0.0131 pF,
+``pkt_out[59]`` 0.0075 pF, in the models' pin capacitances). Why release 1.0
+passed with the same scripts was not examined; its largest output difference
+was 29 ps, on ``cpu_rdata`` as here. Written the other way round, a model
+taken after the block had been timed with its loads counted the port load
+into its output delays (0.09 ns on ``cpu_rdata[29]``).
+
+Commit 0f95071 writes the routed block's figures in a session of their own.
+``make handoff-check handoff-bad`` on the layout of the record run (the new
+scripts in a separate hand-off folder, 73 s at six sessions side by side;
+the middle of each line is left out here):
+
+.. code-block:: text
+
+   PASS slow func: 514 figures, ... largest difference +0.0043 ns (pkt_out[33] hold)
+   PASS slow shift: 546 figures, ... largest difference +0.0043 ns (pkt_out[2] hold)
+   PASS slow capture: 514 figures, ... largest difference +0.0043 ns (pkt_out[33] hold)
+   PASS typ func: 514 figures, ... largest difference +0.0020 ns (pkt_out[24] hold)
+   PASS typ shift: 546 figures, ... largest difference +0.0020 ns (pkt_out[33] hold)
+   PASS typ capture: 514 figures, ... largest difference +0.0020 ns (pkt_out[24] hold)
+   PASS fast func: 514 figures, ... largest difference +0.0012 ns (cpu_rdata[8] setup)
+   PASS fast shift: 546 figures, ... largest difference +0.0013 ns (cpu_rdata[8] setup)
+   PASS fast capture: 514 figures, ... largest difference +0.0012 ns (cpu_rdata[16] setup)
+
+The output tolerance fell from 35 ps to 15 ps with it. The bad case, a model
+written from the database before the ECO stage, still failed, with 235 port
+figures outside the tolerance.
