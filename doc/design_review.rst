@@ -217,7 +217,10 @@ as committed with this table.
        their leaves.
      - every run of the top-level testbench; the SRAM pin table of the clock
        report; the fast-domain clocking report, which fails on an SRAM clock
-       pin behind a functional gate (bad case ``make fast-clocking-sram-bad``)
+       pin behind a functional gate (bad case ``make fast-clocking-sram-bad``);
+       in the release run of release 1.1 (``runs/release_1.1.rst``) every
+       SRAM clock pin arrives 0.088 to 0.201 ns ahead of its earliest
+       capture flip-flop, and the bad case failed
    * - G2
      - Pipeline gates opened by a valid byte alone miss the generator's
        register-read tokens (a connection read returns the previous slot's
@@ -231,7 +234,8 @@ as committed with this table.
      - test=size_change and test=registers; the generator unit bench's
        register read in a traffic gap and the interpreter unit bench's
        re-initialization item in a gap, each failing on a copy gated by the
-       valid byte alone (``make gating-bad``)
+       valid byte alone (``make gating-bad``); passing in the release run
+       of release 1.1
    * - G3
      - ``table_col`` was classed as a configuration copy, though it loads on
        every issue, and ``entry_position_q`` and ``sized_next_q`` as position
@@ -241,7 +245,9 @@ as committed with this table.
        ``entry_position_q`` and ``sized_next_q`` are pipeline stages opened by
        the previous stage's valid or re-initialization item.
      - test=workload; the per-class table of gated flip-flops and enable duty
-       in the run record
+       in the run record (release run of release 1.1: 48 position-entry
+       gates on 720 flip-flops at a duty of 0.051, 45 pipeline-stage gates
+       on 1,639 at 0.558)
    * - G4
      - The size copies have a second source, their unit's own update after a
        group's re-initialization. Gated by the size write alone, a write that
@@ -252,7 +258,7 @@ as committed with this table.
        each size copy opens on it or on the unit's registered size update.
      - the receiver and generator unit benches' write that changes two groups
        of one STS-1, each failing on a copy gated by the write alone
-       (``make gating-bad``)
+       (``make gating-bad``); passing in the release run of release 1.1
    * - G5
      - ``effective_size_q`` and ``size_used_q`` load one group at a time.
        Behind one gate without their multiplexers, one group's update loads
@@ -263,3 +269,5 @@ as committed with this table.
      - the receiver and generator unit benches' one-group change, which
        checks every other group, each failing on a copy without the
        multiplexers (``make gating-bad``); the per-class power table
+       (release run of release 1.1: 12 configuration-copy gates on 528
+       flip-flops, duty 0.000 on the workload, 0.027 mW)

@@ -2,17 +2,20 @@ Khamsin-VTX integration
 =======================
 
 Khamsin-VTX is delivered as one flat hard block, ``khamsin_vtx``, with a die
-of 2376.48 x 1595.16 um in IHP SG13G2. It has ten two-port SRAMs, three
+of 2371.20 x 1591.38 um in IHP SG13G2. It has ten two-port SRAMs, three
 functional clocks (core_clk, pkt_clk, reg_clk), the test clock scan_clk and
 the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Figures in this manual come from the release run of commit 3f386fb
-(release 1.0), which took a clean checkout from synthesis through the ECO
-stage to GDS with ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS
-in release mode and built the hand-off views with ``make handoff``
-(``runs/release_1.0.rst``). The pin table is that of its final database.
+Figures in this manual come from the release run of commit 0d7b597
+(release 1.1, clock gating throughout), which took a clean checkout from
+synthesis through the ECO stage to GDS with ``make signoff
+SIGNOFF_ARGS=--release``, gave SIGNOFF PASS in release mode and built the
+hand-off views with ``make handoff`` (``runs/release_1.1.rst``). The pin
+table and the insertion delays are those of its final database, printed by
+``make pin-table``. Release 1.0 (commit 3f386fb, ``runs/release_1.0.rst``)
+had a die of 2376.48 x 1595.16 um and the same pins on the same edges.
 The open items are listed at the end.
 
 Outline and layers
@@ -24,7 +27,7 @@ Outline and layers
    * - Item
      - Value
    * - die
-     - 2376.48 x 1595.16 um
+     - 2371.20 x 1591.38 um
    * - core
      - 2356.32 x 1572.48 um, about 10 um inside the die on every side
    * - signal layers inside the block
@@ -33,7 +36,7 @@ Outline and layers
      - Metal2 on the north and south edges, Metal3 on the west and east
        edges
    * - supply pins
-     - VDD on 40 straps and VSS on 39 straps of TopMetal1
+     - VDD on 39 straps and VSS on 39 straps of TopMetal1
    * - free for the chip
      - TopMetal2 over the whole block
 
@@ -67,225 +70,225 @@ database by ``scripts/pin_table.tcl`` (``make pin-table``).
      - ``pa_c1j1v1``
      - 1
      - Metal2
-     - 1167.84
-     - 1167.84
+     - 1165.92
+     - 1165.92
      -
    * - north
      - ``pa_data``
      - 8
      - Metal2
-     - 1168.80
-     - 1177.44
+     - 1166.88
+     - 1175.52
      - mixed
    * - north
      - ``pa_pl``
      - 1
      - Metal2
-     - 1169.76
-     - 1169.76
+     - 1167.84
+     - 1167.84
      -
    * - north
      - ``pa_en``
      - 1
      - Metal2
-     - 1173.60
-     - 1173.60
+     - 1171.68
+     - 1171.68
      -
    * - north
      - ``add_data``
      - 8
      - Metal2
-     - 1198.56
-     - 1205.28
+     - 1195.68
+     - 1202.40
      - bit 0 west
    * - north
      - ``add_en``
      - 1
      - Metal2
-     - 1206.24
-     - 1206.24
+     - 1203.36
+     - 1203.36
      -
    * - north
      - ``add_pl``
      - 1
      - Metal2
-     - 1207.20
-     - 1207.20
+     - 1204.32
+     - 1204.32
      -
    * - north
      - ``add_c1j1v1``
      - 1
      - Metal2
-     - 1208.16
-     - 1208.16
+     - 1205.28
+     - 1205.28
      -
    * - east
      - ``pkt_out``
      - 72
      - Metal3
-     - 706.86
-     - 766.50
+     - 702.66
+     - 762.30
      - bit 0 north
    * - south
-     - ``pb_c1j1v1``
+     - ``pb_data``
+     - 8
+     - Metal2
+     - 1210.08
+     - 1218.72
+     - mixed
+   * - south
+     - ``pb_en``
      - 1
      - Metal2
-     - 1158.24
-     - 1158.24
+     - 1213.92
+     - 1213.92
      -
    * - south
      - ``pb_pl``
      - 1
      - Metal2
-     - 1159.20
-     - 1159.20
+     - 1217.76
+     - 1217.76
      -
    * - south
-     - ``pb_en``
+     - ``pb_c1j1v1``
      - 1
      - Metal2
-     - 1160.16
-     - 1160.16
+     - 1219.68
+     - 1219.68
      -
-   * - south
-     - ``pb_data``
-     - 8
-     - Metal2
-     - 1161.12
-     - 1167.84
-     - bit 0 east
    * - south
      - ``scan_out``
      - 8
      - Metal2
-     - 1461.60
-     - 1468.32
+     - 1458.72
+     - 1465.44
      - mixed
    * - south
      - ``scan_in``
      - 8
      - Metal2
-     - 1469.28
-     - 1476.00
+     - 1466.40
+     - 1473.12
      - bit 0 west
    * - south
      - ``scan_clk``
      - 1
      - Metal2
-     - 1566.24
-     - 1566.24
+     - 1563.36
+     - 1563.36
      -
    * - south
      - ``scan_en``
      - 1
      - Metal2
-     - 1567.20
-     - 1567.20
+     - 1564.32
+     - 1564.32
      -
    * - south
      - ``core_rst_n``
      - 1
      - Metal2
-     - 1568.16
-     - 1568.16
+     - 1565.28
+     - 1565.28
      -
    * - south
      - ``test_mode``
      - 1
      - Metal2
-     - 1569.12
-     - 1569.12
+     - 1566.24
+     - 1566.24
      -
    * - south
      - ``core_clk``
      - 1
      - Metal2
-     - 1570.08
-     - 1570.08
+     - 1567.20
+     - 1567.20
      -
    * - south
      - ``cpu_rdata``
      - 32
      - Metal2
-     - 1601.76
-     - 1677.60
+     - 1598.88
+     - 1674.72
      - mixed
    * - south
      - ``cpu_wdata``
      - 32
      - Metal2
-     - 1602.72
-     - 1676.64
+     - 1599.84
+     - 1673.76
      - mixed
    * - south
      - ``reg_clk``
      - 1
      - Metal2
-     - 1603.68
-     - 1603.68
+     - 1600.80
+     - 1600.80
      -
    * - south
      - ``cpu_addr``
      - 12
      - Metal2
-     - 1611.36
-     - 1666.08
+     - 1608.48
+     - 1663.20
      - mixed
    * - south
      - ``cpu_we``
      - 1
      - Metal2
-     - 1639.20
-     - 1639.20
+     - 1636.32
+     - 1636.32
      -
    * - south
      - ``cpu_int``
      - 1
      - Metal2
-     - 1667.04
-     - 1667.04
+     - 1664.16
+     - 1664.16
      -
    * - south
      - ``reg_rst_n``
      - 1
      - Metal2
-     - 1673.76
-     - 1673.76
+     - 1670.88
+     - 1670.88
      -
    * - south
      - ``cpu_req``
      - 1
      - Metal2
-     - 1678.56
-     - 1678.56
+     - 1675.68
+     - 1675.68
      -
    * - south
      - ``cpu_ack``
      - 1
      - Metal2
-     - 1679.52
-     - 1679.52
-     -
-   * - west
-     - ``pkt_rst_n``
-     - 1
-     - Metal3
-     - 797.58
-     - 797.58
+     - 1676.64
+     - 1676.64
      -
    * - west
      - ``pkt_clk``
      - 1
      - Metal3
-     - 798.42
-     - 798.42
+     - 795.06
+     - 795.06
+     -
+   * - west
+     - ``pkt_rst_n``
+     - 1
+     - Metal3
+     - 795.90
+     - 795.90
      -
    * - west
      - ``pkt_in``
      - 72
      - Metal3
-     - 829.50
-     - 889.14
+     - 826.14
+     - 885.78
      - bit 0 north
 
 Supply VDD: 40 shapes on TopMetal1
@@ -351,42 +354,41 @@ pkt_clk at the slow corner. The table is printed by
      - Latest (ns)
    * - core_clk
      - slow
-     - 2.262
-     - 2.537
-     - 2.971
+     - 2.149
+     - 2.466
+     - 2.855
    * - core_clk
      - fast
-     - 0.972
-     - 1.108
-     - 1.322
+     - 0.941
+     - 1.083
+     - 1.273
    * - pkt_clk
      - slow
-     - 1.672
-     - 1.741
-     - 1.990
+     - 1.852
+     - 1.904
+     - 2.165
    * - pkt_clk
      - fast
-     - 0.663
-     - 0.717
-     - 0.849
+     - 0.731
+     - 0.771
+     - 0.897
    * - reg_clk
      - slow
-     - 0.742
-     - 0.796
-     - 0.847
+     - 0.737
+     - 0.784
+     - 0.833
    * - reg_clk
      - fast
-     - 0.310
-     - 0.342
+     - 0.318
+     - 0.344
      - 0.371
 
-Release 1.1, the clock-gated design, is not yet released. Its record run
-(commit 0eae8d3, ``runs/gating_closure.rst``) gives, in the same terms:
-core_clk 2.149, 2.466 and 2.855 ns at the slow corner and 0.941, 1.083 and
-1.273 ns at the fast one; pkt_clk 1.852, 1.904 and 2.165 ns, and 0.731,
-0.771 and 0.897 ns; reg_clk 0.737, 0.784 and 0.833 ns, and 0.318, 0.344 and
-0.371 ns (earliest, mean, latest). Its die is 2371.20 x 1591.38 um. These
-figures change until its release run.
+Release 1.0 (commit 3f386fb) gave core_clk 2.262, 2.537 and 2.971 ns at
+the slow corner and 0.972, 1.108 and 1.322 ns at the fast one; pkt_clk
+1.672, 1.741 and 1.990 ns, and 0.663, 0.717 and 0.849 ns (earliest, mean,
+latest). A chip top balanced to release 1.0 must be balanced again: the
+core_clk mean moved 0.071 ns earlier at the slow corner and pkt_clk 0.163 ns
+later.
 
 In capture the core and pkt trees carry the same paths as in functional
 mode. In shift scan_clk leaves each controller into its tree, so it arrives
@@ -513,7 +515,7 @@ one measured.
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps, 40 for VDD and 39 for
+The supply pins are the block's TopMetal1 straps, 39 for VDD and 39 for
 VSS. They run north to south over the whole core, 2.2 um wide, with one VDD
 and one VSS strap in every 60 um, and join the Metal5 straps and the Metal1
 rails below. The chip's grid must connect to every strap from TopMetal2.
@@ -523,11 +525,11 @@ the block needs one supply pair only.
 The specification holds the static IR drop of each rail to 3%. This is the
 block's share only. It is measured from the TopMetal1 pins with the supply
 taken as ideal there, and the drop in the chip's grid above adds to it. The release run
-gives 0.172% (2.06 mV) at the workload's power of 83.00 mW at the typical
-corner. The chip's own drop down to the TopMetal1
-straps must be budgeted on top. The record run of release 1.1, not yet
-released, gives 64.011 mW on the same workload window and a drop of 0.13%
-on VDD and 0.14% on VSS (1.63 mV).
+of release 1.1 gives 0.13% on VDD and 0.14% on VSS (1.63 mV) at the
+workload's power of 64.011 mW at the typical corner (release 1.0: 0.172%,
+2.06 mV, at 83.00 mW). The supply pins are 39 VDD and 39 VSS straps in
+release 1.1. The chip's own drop down to the TopMetal1 straps must be
+budgeted on top.
 
 Hand-off views
 --------------
@@ -582,9 +584,9 @@ design's figures are written in OpenROAD sessions of their own: the timer
 reduces each net's parasitics once, for the port loads set at that moment,
 and the model writer sets the port loads aside, so figures taken after it in
 the same session lost the wiring of the output port nets (up to 0.060 ns on
-``cpu_rdata`` at the slow corner). On the routed layout of commit 0eae8d3,
-checked so, the largest output difference was 4.3 ps at the slow corner,
-2.0 ps at the typical and 1.3 ps at the fast one. The release 1.0 run
+``cpu_rdata`` at the slow corner). In the release run of release 1.1 the
+largest difference was 4.3 ps at the slow corner, 2.0 ps at the typical and
+1.3 ps at the fast one, in every mode. The release 1.0 run
 compared its models with figures taken in the model's session; its output
 differences (up to 29 ps, the largest on ``cpu_rdata``) have the sign that
 the lost wiring gives, but its layout was not checked again.
@@ -592,9 +594,9 @@ The model holds nominal delays, since its writer sets the timing
 derates aside. Each model is written in an OpenROAD session of its own, with
 only its corner's Liberty and SPEF loaded, so that the fast model carries
 the fast corner's clock-to-output delays and no slow ones. The chip's own derate covers the clock-to-output arcs but not
-the input setup and hold arcs, where the 5% derate takes up to 0.21 ns in
-func and 0.30 ns in shift and capture at the slow corner (0.13 and 0.19 ns
-typical, 0.08 and 0.12 ns fast) from a port's slack, and the chip must
+the input setup and hold arcs, where the 5% derate takes up to 0.18 ns in
+func and 0.28 ns in shift and capture at the slow corner (0.11 and 0.17 ns
+typical, 0.07 and 0.11 ns fast, release 1.1) from a port's slack, and the chip must
 allow for it. The reset pins, and the scan ports in func and
 capture, are bounded by maximum delays that the model turns into checks
 against the clock pin, so they are not compared.
@@ -602,8 +604,9 @@ against the clock pin, so they are not compared.
 Open items
 ----------
 
-The block is signed off by the release run of commit 3f386fb (release 1.0).
-The following items are open or known.
+The block is signed off by the release run of commit 0d7b597 (release 1.1),
+as release 1.0 was by that of commit 3f386fb. The following items are open
+or known.
 
 .. list-table::
    :header-rows: 1
@@ -613,16 +616,21 @@ The following items are open or known.
    * - routing repeatability
      - Detailed routing does not repeat exactly at the pinned eight threads,
        so two runs of one commit give different routes and setup figures
-       (+0.540 and +0.550 ns in the two clones of the release run). The views
-       of release 1.0 are those that its release run built; ``make
-       handoff`` on a new checkout of the same commit builds views of
+       (+0.540 and +0.550 ns in the two clones of the release run of
+       release 1.0). The release run of release 1.1 repeated its record
+       run's route (the same setup, hold, power and wire length, and a
+       byte-identical layout picture), but one repeat is no proof. The
+       views of a release are those that its release run built; ``make
+       handoff`` on a new checkout of the same commit may build views of
        another route, within the record's tolerance.
    * - surviving mutants
-     - Survivor 2 is equivalent at every port (argument in the
-       specification). Survivor 20 is caught by test=workload from commit
-       8c3e0b4. Survivor 98 is caught by the collision assertion and by the
-       interpreter's unit bench, which checks the macro ports, and is open
-       at the block's ports.
+     - In the draw of release 1.1, survivor 1 (the abandoned register
+       access, survivor 2 of release 1.0) is equivalent at every port
+       (argument in the specification). Survivor 100 (98 of release 1.0) is
+       caught by the collision assertion and by the interpreter's unit
+       bench, which checks the macro ports, and is open at the block's
+       ports. Survivor 99, the lost reset of ``u_rx_a.mapped_valid_q``, is
+       argued harmless at every port, not proved.
    * - missing J1 marker
      - A frame without its J1 marker makes its V1 markers count as J1
        markers, so the STS-1 aligns to a wrong position until the next J1
@@ -643,8 +651,9 @@ The following items are open or known.
        rail. The chip's grid drop comes on top.
    * - timing model derates
      - The Liberty models carry nominal delays. The chip top must derate the
-       input arcs itself, and the model's output hold is optimistic by up to
-       29 ps in the release run.
+       input arcs itself. The models agree with the routed block within
+       4.3 ps on outputs in the release run of release 1.1 (release 1.0's
+       comparison allowed 35 ps and read up to 29 ps).
    * - metal fill
      - The GDS holds no metal or active fill, and DRC ran without the
        density rules.

@@ -218,6 +218,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 675,940 um2 of cells, die 3,773,480 um2
+   * - `Release 1.1 <release_1.1.rst>`_ (commit 0d7b597)
+     - GDS after the ECO stage, whole sign-off with ``--release``, SIGNOFF PASS, and ``make handoff``
+     - +0.530 ns
+     - +1.880 ns
+     - 0
+     - +0.024 ns (shift)
+     - 0
+     - 0
+     - 675,940 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
@@ -226,5 +235,5 @@ Slack in the sign-off rows is sign-off's own, with extracted parasitics and
 propagated clocks, and the TNS of the first is the sum of its three missing
 endpoints. pkt_clk slack in the sign-off rows is the flow's own report of the
 same database, since sign-off gives one worst slack over all clocks; in the
-release 1.0 row it is the worst pkt_clk path of sign-off's own setup report
-at the slow corner.
+release 1.0 and 1.1 rows it is the worst pkt_clk path of sign-off's own
+setup report at the slow corner.

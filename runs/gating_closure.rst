@@ -195,7 +195,8 @@ Record run of commit 0eae8d3
 (build folder under the cache, eight threads, 117 min 31 s). The command
 gave SIGNOFF PASS and renewed ``runs/signoff.csv``; ``make`` exited 1,
 because the hand-off timing model comparison failed (below). The picture is
-``release_1.1_record.png``.
+``release_1.1.png``; the release run's picture, made later from its own
+layout, is byte for byte the same file.
 
 .. code-block:: text
 
