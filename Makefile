@@ -11,6 +11,15 @@ override THREADS := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
+
+# The re-alignment ECO synthesizes the patched copy of the sources, and its routed database
+# comes from the ECO script on release 1.1's final layout (mk/realign.mk).
+# The ECO has no placement of its own, so the bad case of the gate enable check at placement
+# takes release 1.1's.
+ifeq ($(VARIANT),realign)
+VERILOG_FILES := $(addprefix $(PROJECT_DIR)/build/realign/src/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+GATING_BAD_RESULTS := build/flow/results
+endif
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 export TECH_LEF SC_LEF SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR
@@ -98,7 +107,9 @@ $(eval $(call stage,3_3_chains,chains))
 $(eval $(call stage,4_1_cts,clock_tree))
 $(eval $(call stage,4_2_repair,repair))
 $(eval $(call stage,5_1_grt,global_route))
+ifneq ($(VARIANT),realign)
 $(eval $(call stage,5_2_route,route))
+endif
 $(eval $(call stage,6_final,final))
 
 # ECO on the routed database
@@ -213,21 +224,26 @@ own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-
 # the command, one target at a time so that no two makes judge the stamps at once. Every part
 # runs, and the target fails afterwards if any part failed. The command writes to a folder of
 # its own, so that the short runs of continuous integration can go on beside it.
-SIGNOFF_OUT := build/signoff/khamsin_vtx.$(notdir $(FLOW_DIR))
+# The ECO of release 1.2 (VARIANT=realign) has a configuration of its own, and make signoff
+# without a variant runs it after release 1.1's, on the same checkout.
+SIGNOFF_CONFIG := signoff/khamsin_vtx$(if $(filter realign,$(VARIANT)),_realign).toml
+SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).$(notdir $(FLOW_DIR))
 SIGNOFF_ARGS ?=
 signoff: route gds
 	status=0; \
-	signoff run signoff/khamsin_vtx.toml -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) -j $(THREADS) \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(notdir $(FLOW_DIR)) --out $(SIGNOFF_OUT) -j $(THREADS) \
 		$(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-bad || status=1; \
 	mkdir -p $(VERIF_DIR); \
 	$(MAKE) --no-print-directory -k netlist-sims netlist-sims-bad VERIF_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory -k controller-sdf controller-sdf-bad || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-bad || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-bad HANDOFF_RESULTS=$(RESULTS) || status=1; \
 	wait $$command || status=1; \
 	$(MAKE) --no-print-directory -k power-table power-table-bad || status=1; \
+	$(if $(filter realign,$(VARIANT)),$(MAKE) --no-print-directory -k realign-checks || status=1;) \
 	cat $(FLOW_DIR)/logs/signoff.log; \
+	$(if $(VARIANT),,$(MAKE) --no-print-directory VARIANT=realign signoff || status=1;) \
 	exit $$status
 
 # picture of the routed layout
@@ -239,7 +255,7 @@ clean-flow:
 
 # netlist simulations
 # They run on the newest database that holds the scan chains, written out as Verilog.
-VERIF_DIR := build/verif
+VERIF_DIR := build/verif$(if $(VARIANT),-$(VARIANT))
 VERIF_STAGE ?= $(lastword $(sort $(basename $(notdir $(wildcard $(RESULTS)/3_3_*.odb $(RESULTS)/[456]_*.odb)))))
 VERIF_NETLIST ?= $(VERIF_DIR)/$(VERIF_STAGE).v
 

@@ -8,7 +8,8 @@ the review of the plan before design work, and C1 to C5 from a second
 reading of the same plan. D1 was found while the RTL was checked against the
 specification. G1 to G5 come from the review of the clock gating of release
 1.1, which worked cases through the gating plan against the RTL and the clock
-tree of release 1.0.
+tree of release 1.0. E1 to E3 come from the review of the plan of release 1.2, the
+re-alignment fix made as an ECO on the routed database of release 1.1.
 
 Tests named ``test=...`` are runs of the top-level testbench, and ``runs/``
 records the layout runs. "Passing" means that the run passed on the design
@@ -271,3 +272,40 @@ as committed with this table.
        multiplexers (``make gating-bad``); the per-class power table
        (release run of release 1.1: 12 configuration-copy gates on 528
        flip-flops, duty 0.000 on the workload, 0.027 mW)
+   * - E1
+     - A per-STS-1 flag set at the J1 byte of frame 0 stays clear for an
+       STS-1 whose J1 moves later within frame 3, since its alignment is
+       complete only at the V1 marker of SPE column 1, after the J1 byte. The
+       V2 with a VT new data flag of the next multiframe is then dropped,
+       which release 1.1 and the reference model both take. A loss and
+       regain inside one frame 0 cannot occur.
+     - high
+     - The flag takes the alignment of the column-1 V1 byte of frame 0, the
+       completing V1 marker included, so it equals the model's per-tributary
+       rule.
+     - test=realign of the patched testbench: an STS-1 re-aligned in frame
+       0 after its V1 bytes, failing on release 1.1's RTL (the fault that
+       ties the field high), and an STS-1 whose J1 moves in frame 3 with new
+       data flags after it, passing on both; ``vtx_rx_realign_tb`` on the
+       flag at a slip, a re-alignment, alignment completed at column 1 and a
+       J1 move in frame 3, failing on a copy that sets the flag at the J1
+       byte (``make realign-flag-bad``)
+   * - E2
+     - The ECO configuration included the block's limits and kept the
+       block's design file, so the lock failed, and bench, rtl, coverage and
+       mutants judged release 1.1's RTL and seven runs.
+     - medium
+     - ``signoff/khamsin_vtx_realign.toml`` includes the locked limits of its
+       own name, and make writes a design file for the patched copy, with the
+       patched RTL and ``test=realign`` as the eighth run.
+     - the ECO configuration's lock, design, bench, rtl, coverage, mutants
+       and faults checks in its sign-off run
+   * - E3
+     - A new core_clk flop spliced into the nearest chain could land in chain
+       6 (pkt_clk) or 7 (reg_clk), which mixes clock domains in shift.
+     - low
+     - Each new flop goes between two flops of the nearest core_clk chain,
+       0 to 5, and never after a synchronizer's first stage, so both chain
+       ends keep their rules.
+     - the scan flush through all eight chains of the ECO netlist, with the
+       chain lengths before and after in the run record

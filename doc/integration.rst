@@ -18,8 +18,35 @@ table and the insertion delays are those of its final database, printed by
 had a die of 2376.48 x 1595.16 um and the same pins on the same edges.
 The open items are listed at the end.
 
-Outline and layers
-------------------
+Release 1.2
+-----------
+
+Release 1.2 changes the function of the block and nothing of its interface.
+A V2 is decoded only when its STS-1 has been aligned without a break since
+the first V1 byte of the frame 0 before it, which closes the case of a J1
+that moves later within frame 0, where release 1.1 decoded a pointer word
+spliced from two frames 0 (specification, first pointer after alignment).
+The pins, their places and edges, the outline, the supply straps and the
+clock ports are those of release 1.1, and so are the modes, the scan
+chains' ports and the constraints.
+
+The change was made as an ECO on the routed database of release 1.1. make
+applies ``eco/realign.patch`` to a copy of the sources and synthesizes it
+with release 1.1's settings. ``scripts/eco_diff.py`` compares the two
+synthesized netlists and lists the registers that are new or whose next
+state changed, with the logic that they need and that release 1.1 does not
+hold, and ``eco/realign.tcl`` brings that logic into release 1.1's final
+database: it removes the old logic that nothing else reads, places the new
+cells in free sites beside the cells that they connect to with every other
+cell locked, splices each new flip-flop into the nearest core_clk scan chain
+and onto a leaf of its own stage clock, repairs only the nets that it made
+or touched, and routes them again. Release 1.1's ECO stage and final stage
+then run on the result as they do in the flow. No spare cells were placed in
+release 1.1, so this is not a metal-only change: the new cells take free
+sites of the base layers, and the rerouted nets may use every routing layer.
+A chip that has taken release 1.1's views takes all views of release 1.2
+again.
+
 
 .. list-table::
    :header-rows: 1

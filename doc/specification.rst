@@ -184,6 +184,9 @@ divide of the group column by three or four are spread over two stages.
      - the group's size as mapped, and whether the tributary exists
    * - ``data``
      - the byte
+   * - ``v1_aligned``
+     - the STS-1 has been aligned without a break since the first V1 byte of
+       its last frame 0 (release 1.2, see the first pointer after alignment)
 
 Outside the sweep a transport overhead byte always has the kind transport
 overhead, whether its STS-1 is aligned or not. The kind is unused for every
@@ -343,13 +346,55 @@ that frame and its J1 marker agrees only in the next. From LOP, the third
 equal new pointer then arrives in the fourth multiframe in which the STS-1
 is aligned.
 
-The interpreter does not see alignment. It knows that no V1 has been
-received from the saved field of the context (see the context word), which
-V2, V4, the sweep and a re-initialization leave without a V1. If an STS-1
-loses alignment in frame 0 after the V1 of a tributary and is aligned again
-at the J1 of frame 1, which needs a J1 that moves later within frame 0, the
-V2 of that frame is decoded with the V1 received before the loss. The
-testbench does not drive this case.
+The interpreter knows that no V1 has been received from the saved field of
+the context (see the context word), which V2, V4, the sweep and a
+re-initialization leave without a V1. That field alone misses one case. An
+STS-1 whose J1 moves later within frame 0, past the V1 columns, re-aligns
+there, after the V1 bytes of every tributary. The V1 bytes of its new frame 0
+never reach the interpreter, and when the J1 of frame 1 agrees the STS-1 is
+aligned again. Release 1.1 then decodes the V2 of frame 1 with the V1 saved
+before the loss, a word spliced from two frames 0, which can be taken as an
+increment, a decrement, a new data flag or a new pointer. A protection switch
+upstream, which moves the J1 and brings new VT pointers with the new data
+flag, is a realistic source.
+
+From release 1.2 a V2 is decoded only when its STS-1 has been aligned without
+a break since the first V1 byte of the frame 0 before it (row 0, SPE column
+1). Otherwise it counts for nothing, as a V2 without a saved V1 does. Every V1
+byte carries a marker, and after any loss an STS-1 is aligned again no
+earlier than the V1 marker at column 1 of a frame 0, so alignment is constant
+over the V1 columns and the rule is the same as one kept per tributary: a V2
+is decoded exactly when the V1 of its tributary was received while aligned,
+with no loss since.
+
+The receiver keeps one flag per STS-1 for this (``v1_frame_aligned_q``). At
+the column-1 V1 byte of frame 0 the flag takes the alignment of that byte,
+the V1 marker that completes alignment included, and a re-alignment or a
+frame marker slip clears it. Each byte leaves the receiver with the flag of
+its STS-1 in the field ``v1_aligned``, as it stood before the byte, and the
+interpreter carries the field (input ``in_v1_aligned``) through its stages to
+the decode, where a V2 with the field low is not decoded. Since every return
+to alignment passes a column-1 V1 byte, which loads the flag, the clearing at
+a re-alignment or a slip never shows on a V2. An STS-1 whose J1 moves later
+within frame 3 re-aligns, its next J1 agrees at the origin and alignment is
+complete at the column-1 V1 marker, so the V2 of that multiframe is decoded,
+with a new data flag if it carries one.
+
+The flag is read only by a V2, so loading it at any V1 byte from column 1
+to column 7 gives the same result. Alignment becomes true only at an
+agreeing marker, no origin lies between those columns, and every V1 byte
+carries a marker, so a V1 agreement in that frame completes at column 1 or
+not at all. A loss between them is a re-alignment or a slip, which clears
+the flag either way, and a J1 re-alignment restarts the entry at column 1.
+The equality with the per-tributary rule holds only while every V1 byte
+carries its marker: a V1 byte of frame 0 without one, which the interface
+does not allow, completes alignment after column 1, and the receiver then
+drops V2 bytes that a per-tributary rule would decode.
+
+The reference model of the testbench has always applied the rule per
+tributary. Release 1.2's testbench, a patch on the locked one, adds the run
+``realign``, which drives both cases. Release 1.1 lacks the flag and fails
+that run.
 
 Justification and the V5 map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@ GATING_RESULTS ?= $(RESULTS)
 GATING_REPORTS ?= $(FLOW_DIR)/reports
 GATING_DIR ?= $(FLOW_DIR)/gating
 GATE_STAGE ?= 3_3_chains
+GATING_BAD_RESULTS ?= $(GATING_RESULTS)
 
 .PHONY: gate-enables gate-enables-final gate-enables-bad clock-classes power-table power-table-bad
 
@@ -17,7 +18,7 @@ gate-enables: $(GATING_RESULTS)/$(GATE_STAGE).odb
 
 # The bad case is the placed design with a delay chain on one enable, and must fail for its own
 # reason in func and capture.
-gate-enables-bad: $(GATING_RESULTS)/3_3_chains.odb
+gate-enables-bad: $(GATING_BAD_RESULTS)/3_3_chains.odb
 	@mkdir -p $(GATING_DIR)
 	DATABASE=$< OUTPUT=$(GATING_DIR)/gate_enable_late.odb $(OPENROAD) tests/cases/gate_enable_late/delay.tcl
 	for mode in func capture; do \
