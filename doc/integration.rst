@@ -663,9 +663,15 @@ or known.
        markers, so the STS-1 aligns to a wrong position until the next J1
        marker. The specification gives the J1 marker in every frame.
    * - alignment lost between V1 and V2
-     - If an STS-1 loses alignment in frame 0 after a tributary's V1 and
-       aligns again at the J1 of frame 1, that V2 is decoded with the V1
-       from before the loss. No test drives this case.
+     - Release 1.1 decodes the V2 of an STS-1 that loses alignment in frame
+       0 after its V1 bytes and aligns again at the J1 of frame 1 with the
+       V1 from before the loss. Release 1.2 fixes it (see release 1.2
+       above); its release run has not run yet.
+   * - release 1.2 exceptions
+     - The ECO's ``[frozen]`` table names the removed cells and the two
+       resized buffers of the one route of release 1.1 that it ran on. An
+       ECO on another route may remove or resize other cells, which the
+       table would then have to name.
    * - register read bound
      - One read in 16 cycles cannot be reached through the register port,
        whose handshake gives one in 35 core cycles. Reads at that rate run

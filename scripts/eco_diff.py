@@ -20,11 +20,16 @@ import sys
 
 sys.setrecursionlimit(200000)
 
-WORDS = 4096
+# Each boundary takes four runs of random words: two even, and two in which it leans to 0 or to
+# 1 (one in four, then one in sixteen), so that comparators and wide conditions, which even
+# words seldom meet, are met too. Two nets that differed on one word in 16,384 were once taken
+# for equal on 4,096 even words.
+SEGMENT = 16384
+WORDS = 4 * SEGMENT
 MASK = (1 << WORDS) - 1
 # a net that is almost always 0 or 1 on random words can look like another one by chance, so
 # such a net is never matched on values
-MINIMUM_ONES = 64
+MINIMUM_ONES = 256
 ANONYMOUS = re.compile(r"_\d+_")
 
 
@@ -159,6 +164,7 @@ class Netlist:
                     self.driver[net] = (name, pin)
         self.registers = {pins["Q"]: name for name, (master, pins) in self.instances.items() if is_register(master)}
         # a register goes by its output net, else by its instance, and else by a match on values
+        self.salt = ""
         self.alias = {}
         for q, name in self.registers.items():
             if ANONYMOUS.fullmatch(q) and not ANONYMOUS.fullmatch(name):
@@ -198,8 +204,17 @@ class Netlist:
         elif key[0] == "undriven":
             result = 0
         else:
-            seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
-            result = random.Random(seed).getrandbits(WORDS)
+            seed = int.from_bytes(hashlib.sha256((self.salt + repr(key)).encode()).digest()[:8], "little")
+            generator = random.Random(seed)
+            result = 0
+            for depth in (1, 1, 2, 4):
+                word = generator.getrandbits(SEGMENT)
+                for _ in range(depth - 1):
+                    word &= generator.getrandbits(SEGMENT)
+                if depth > 1 and seed & 1:
+                    word = ~word & ((1 << SEGMENT) - 1)
+                result = (result << SEGMENT) | word
+            result &= MASK
         self.values[net] = result
         return result
 
@@ -245,99 +260,124 @@ def main():
     start_registers = {start.alias.get(q, q): instance for q, instance in start.registers.items()}
     start_outputs = {start.alias.get(q, q): q for q in start.registers}
 
-    # start nets by value
-    start_nets = {}
-    for net in sorted(start.driver):
-        instance, pin = start.driver[net]
-        if start.is_state(instance) and not is_register(start.instances[instance][0]):
-            continue
-        value = start.value(net)
-        if MINIMUM_ONES <= bin(value).count("1") <= WORDS - MINIMUM_ONES:
-            start_nets.setdefault(value, net)
-
-    plan = {"registers": [], "cells": [], "renames": []}
-    brought = {}
-    pending = []
-
-    def resolve(net):
-        key = eco.boundary(net)
-        if key and key[0] == "const":
-            return {"const": int(key[1])}
-        if key and key[0] == "register":
-            if key[1] in start_registers:
-                return {"old": start_outputs[key[1]], "driver": [start_registers[key[1]], "Q"]}
-            return {"new": net}
-        if key and key[0] in ("state", "port"):
-            return {"old": net, "driver": list(start.driver[net]) if net in start.driver else None}
-        if key:
-            sys.exit(f"net {net} of the ECO netlist is {key[0]}")
-        value = eco.value(net)
-        if value in start_nets:
-            old = start_nets[value]
-            return {"old": old, "driver": list(start.driver[old])}
-        instance, pin = eco.driver[net]
-        master, pins = eco.instances[instance]
-        if master.startswith("sg13g2_buf_"):
-            return resolve(pins["A"])
-        if instance not in brought:
-            brought[instance] = f"eco_realign_{len(brought)}"
-            pending.append(instance)
-        return {"new": net}
-
-    # A pin that is almost constant on random words tells nothing, so it counts as changed when
-    # its cone reaches a register that the start lacks.
-    def reaches_new(net, seen):
-        if net in seen:
-            return False
-        seen.add(net)
-        key = eco.boundary(net)
-        if key:
-            return key[0] == "register" and key[1] not in start_registers
-        instance, pin = eco.driver[net]
-        master, pins = eco.instances[instance]
-        return any(reaches_new(value, seen) for name, value in pins.items() if name in cells[master]["inputs"])
-
-    def differs(eco_net, start_net):
-        value = eco.value(eco_net)
-        if value != start.value(start_net):
-            return True
-        informative = MINIMUM_ONES <= bin(value).count("1") <= WORDS - MINIMUM_ONES
-        return not informative and reaches_new(eco_net, set())
-
-    renames = []
-    for q, instance in sorted(eco.registers.items()):
-        master, pins = eco.instances[instance]
-        name = eco.alias.get(q, q)
-        if isinstance(name, tuple):
-            sys.exit(f"register {q} of the ECO netlist has no name and no counterpart")
-        if name in start_registers and name.startswith("values of "):
-            renames.append({"start_instance": start_registers[name], "start_q": start_outputs[name],
-                            "instance": instance, "q": q})
-        if name in start_registers:
-            start_pins = start.instances[start_registers[name]][1]
-            changed = {pin: net for pin, net in pins.items() if pin != "Q" and differs(net, start_pins[pin])}
-            if not changed:
+    # A net that differs on the words of the check is not taken from the start, and the plan is
+    # made again.
+    excluded = set()
+    while True:
+        # start nets by value
+        start_nets = {}
+        for net in sorted(start.driver):
+            instance, pin = start.driver[net]
+            if start.is_state(instance) and not is_register(start.instances[instance][0]):
                 continue
-            status = "changed"
-        else:
-            changed = {pin: net for pin, net in pins.items() if pin != "Q"}
-            status = "new"
-        plan["registers"].append({"q": name, "status": status, "master": master,
-                                  "start_instance": start_registers.get(name),
-                                  "pins": {pin: resolve(net) for pin, net in sorted(changed.items())}})
+            value = start.value(net)
+            if MINIMUM_ONES <= bin(value).count("1") <= WORDS - MINIMUM_ONES:
+                start_nets.setdefault(value, net)
 
-    plan["renames"] = renames
+        plan = {"registers": [], "cells": [], "renames": []}
+        brought = {}
+        pending = []
 
-    while pending:
-        instance = pending.pop(0)
-        master, pins = eco.instances[instance]
-        entry = {"name": brought[instance], "eco_instance": instance, "master": master, "pins": {}}
-        for pin, net in sorted(pins.items()):
-            if pin in cells[master]["outputs"]:
-                entry["pins"][pin] = {"new": net}
+        def resolve(net):
+            key = eco.boundary(net)
+            if key and key[0] == "const":
+                return {"const": int(key[1])}
+            if key and key[0] == "register":
+                if key[1] in start_registers:
+                    return {"old": start_outputs[key[1]], "driver": [start_registers[key[1]], "Q"]}
+                return {"new": net}
+            if key and key[0] in ("state", "port"):
+                return {"old": net, "driver": list(start.driver[net]) if net in start.driver else None}
+            if key:
+                sys.exit(f"net {net} of the ECO netlist is {key[0]}")
+            value = eco.value(net)
+            if value in start_nets and (net, start_nets[value]) not in excluded:
+                old = start_nets[value]
+                return {"old": old, "driver": list(start.driver[old])}
+            instance, pin = eco.driver[net]
+            master, pins = eco.instances[instance]
+            if master.startswith("sg13g2_buf_"):
+                return resolve(pins["A"])
+            if instance not in brought:
+                brought[instance] = f"eco_realign_{len(brought)}"
+                pending.append(instance)
+            return {"new": net}
+
+        # A pin that is almost constant on random words tells nothing, so it counts as changed when
+        # its cone reaches a register that the start lacks.
+        def reaches_new(net, seen):
+            if net in seen:
+                return False
+            seen.add(net)
+            key = eco.boundary(net)
+            if key:
+                return key[0] == "register" and key[1] not in start_registers
+            instance, pin = eco.driver[net]
+            master, pins = eco.instances[instance]
+            return any(reaches_new(value, seen) for name, value in pins.items() if name in cells[master]["inputs"])
+
+        def differs(eco_net, start_net):
+            value = eco.value(eco_net)
+            if value != start.value(start_net):
+                return True
+            informative = MINIMUM_ONES <= bin(value).count("1") <= WORDS - MINIMUM_ONES
+            return not informative and reaches_new(eco_net, set())
+
+        renames = []
+        for q, instance in sorted(eco.registers.items()):
+            master, pins = eco.instances[instance]
+            name = eco.alias.get(q, q)
+            if isinstance(name, tuple):
+                sys.exit(f"register {q} of the ECO netlist has no name and no counterpart")
+            if name in start_registers and name.startswith("values of "):
+                renames.append({"start_instance": start_registers[name], "start_q": start_outputs[name],
+                                "instance": instance, "q": q})
+            if name in start_registers:
+                start_pins = start.instances[start_registers[name]][1]
+                changed = {pin: net for pin, net in pins.items() if pin != "Q" and differs(net, start_pins[pin])}
+                if not changed:
+                    continue
+                status = "changed"
             else:
-                entry["pins"][pin] = resolve(net)
-        plan["cells"].append(entry)
+                changed = {pin: net for pin, net in pins.items() if pin != "Q"}
+                status = "new"
+            plan["registers"].append({"q": name, "status": status, "master": master,
+                                      "start_instance": start_registers.get(name),
+                                      "pins": {pin: resolve(net) for pin, net in sorted(changed.items())}})
+
+        plan["renames"] = renames
+
+        while pending:
+            instance = pending.pop(0)
+            master, pins = eco.instances[instance]
+            entry = {"name": brought[instance], "eco_instance": instance, "master": master, "pins": {}}
+            for pin, net in sorted(pins.items()):
+                if pin in cells[master]["outputs"]:
+                    entry["pins"][pin] = {"new": net}
+                else:
+                    entry["pins"][pin] = resolve(net)
+            plan["cells"].append(entry)
+
+        # Every net taken from the start on values is checked again on other random words.
+        for netlist in (start, eco):
+            netlist.salt = "check"
+            netlist.values = {}
+        checked = 0
+        failed = set()
+        for entry in plan["cells"]:
+            master, pins = eco.instances[entry["eco_instance"]]
+            for pin, reference in entry["pins"].items():
+                if "old" in reference and pin in cells[master]["inputs"] and not eco.boundary(pins[pin]):
+                    checked += 1
+                    if eco.value(pins[pin]) != start.value(reference["old"]):
+                        failed.add((pins[pin], reference["old"]))
+        print(f"nets taken on values and checked again: {checked}, {len(failed)} differ", file=sys.stderr)
+        if not failed:
+            break
+        excluded |= failed
+        for netlist in (start, eco):
+            netlist.salt = ""
+            netlist.values = {}
 
     # start cells that only the changed registers' old data pins read
     readers = {}

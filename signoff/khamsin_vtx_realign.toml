@@ -17,16 +17,14 @@ gds = "build/$flow/results/6_final.gds"
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_26285_", "_26287_", "_27396_", "_27399_", "_27400_", "_27402_", "_27405_", "_27406_",
-  "_27407_", "_27411_", "_27412_", "_27413_", "_27414_", "_27423_", "_27434_", "_27435_",
-  "_27436_", "_27438_", "_27439_", "_27440_", "_27441_", "_27442_", "_27443_", "_27444_",
-  "_27484_", "_27485_", "_27486_", "_27492_", "_27505_", "_27506_", "_27507_", "_27508_",
-  "_27510_", "_27511_", "_27512_", "_27513_", "_35073_", "_35074_", "_35075_", "_35076_",
-  "_35077_", "_35078_", "_35079_", "_35080_", "_35383_", "_35384_", "_35385_", "_35386_",
-  "_35387_", "_35388_", "_35389_", "_35390_", "place12133", "scan_enable_buffer_0_696",
-  "eco_realign_flop_*"
+  "_26285_", "_26287_", "_27413_", "_27414_", "_27423_", "_27434_", "_27435_", "_27436_",
+  "_27438_", "_27442_", "_27443_", "_27444_", "_27485_", "_27486_", "_27492_", "_27505_",
+  "_27506_", "_27508_", "_27510_", "_27511_", "_27512_", "_27513_", "_35073_", "_35074_",
+  "_35075_", "_35076_", "_35077_", "_35078_", "_35079_", "_35080_", "_35383_", "_35384_",
+  "_35385_", "_35386_", "_35387_", "_35388_", "_35389_", "_35390_", "place12133",
+  "scan_enable_buffer_0_696", "eco_realign_flop_*"
 ]
-reason = "the 36 cells of the old data cones of the 16 changed indication registers that nothing else reads are removed; eight registers that synthesis left without a name (_35073_ to _35080_) take the names that the ECO's synthesis gives them (_35383_ to _35390_), so that equivalence pairs them, and count as removed and added; place12133 and scan_enable_buffer_0_696 are repaired from sg13g2_buf_2 to sg13g2_buf_4 by the ECO stage after the new flops loaded their nets, and legalization moves them; the 34 new flops (eco_realign_flop_*) are added sinks of leaves of their own stage clocks, with no new leaf buffer"
+reason = "the 22 cells of the old data cones of the 16 changed indication registers that nothing else reads are removed; eight registers that synthesis left without a name (_35073_ to _35080_) take the names that the ECO's synthesis gives them (_35383_ to _35390_), so that equivalence pairs them, and count as removed and added; place12133 and scan_enable_buffer_0_696 are repaired from sg13g2_buf_2 to sg13g2_buf_4 by the ECO stage after the new flops loaded their nets, and legalization moves them; the 34 new flops (eco_realign_flop_*) are added sinks of leaves of their own stage clocks, with no new leaf buffer"
 
 # The power window ends with the status poll, ahead of the restart and flush case at the end
 # of the run, whose add_en outage and re-alignment are not traffic.
@@ -88,14 +86,14 @@ modes = ["shift", "capture"]
 reason = "in both test modes vtx_reset_sync passes the raw reset pin to its domain, and the tester holds every reset pin inactive"
 
 # frozen figures, set from the synthesized difference (scripts/eco_diff.py on the two synthesized
-# netlists) before the ECO ran: 256 cells and 34 flops brought in, with 1,054 pins, and 110 cells
+# netlists) before the ECO ran: 252 cells and 34 flops brought in, with 1,041 pins, and 110 cells
 # of the start that only the old data pins of the 16 changed registers read. Added cells may
-# exceed the 290 by half again for repair buffers, ties and diodes. Only a cell that repair
-# resizes may move. The rerouted nets are at most one per pin of the new cells and three more
-# per new flop (scan link, scan enable and clock leaf), 1,156, rounded up.
+# exceed the 286 by half again for repair buffers, ties, diodes and the renamed registers. Only a
+# cell that repair resizes may move. The rerouted nets are at most one per pin of the new cells
+# and three more per new flop (scan link, scan enable and clock leaf), 1,143, rounded up.
 [[goal]]
 figure = "cells_added"
-max = 435
+max = 429
 
 [[goal]]
 figure = "cells_removed"

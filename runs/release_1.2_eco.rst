@@ -1,0 +1,252 @@
+Release 1.2: the re-alignment ECO
+=================================
+
+Release 1.2 changes the decode of a V2 after a re-alignment (specification,
+first pointer after alignment) as an ECO on release 1.1's routed database.
+The figures below come from one build of commit aab7347 on this machine:
+``make route gds`` for release 1.1, then ``make VARIANT=realign route gds``
+for the ECO, eight threads. The sign-off figures of the ECO come from the
+run of ``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` on the same
+build, given in its own section below. This is not a release run: no clean
+checkout of a release commit has run both configurations yet.
+
+Release 1.1 rebuilt
+-------------------
+
+The rebuild of release 1.1 repeated the route of its record run and its
+release run a third time. Its routed picture is byte-identical to
+``runs/release_1.1.png``, and the flow's own report gives the same core_clk
+setup (+0.530 ns, func, slow corner) and fast-corner hold (+0.034 ns). The
+record's bounds for setup are +0.363 to +0.697 ns, so the route sits in the
+middle of them. Why the route repeats was not examined, and no second route
+of release 1.1 has been seen since the gating change.
+
+The change
+----------
+
+The patch (``eco/realign.patch``) adds the flag ``v1_frame_aligned_q`` (12
+flip-flops per receiver), carries it as ``out_v1_aligned`` through the
+receiver's mapped and output stages and as ``in_v1_aligned`` through the
+interpreter's fetch, wait and decode stages, and joins it to the no-V1
+condition of the decode, so the new term comes from the flip-flop
+``decode_v1_aligned_q``. The registers that it changes are the indication
+registers of the update stage, whose slack on release 1.1's routed database
+the ECO script reads first (extracted parasitics, flow constraints):
+
+::
+
+   start: u_interp_b/update_indication_q[1] at u_interp_b\/update_indication_q\[1\]$_DFF_P_, setup slack 3.140 ns
+   start: u_interp_a/update_indication_q[3] at u_interp_a\/update_indication_q\[3\]$_DFF_P_, setup slack 5.091 ns
+
+The sixteen bits lie between 3.140 and 5.091 ns. This slack was read on the
+rebuilt database after the patch had been drafted, not before; the margin
+made a change of the patch unnecessary.
+
+The synthesized difference
+--------------------------
+
+``scripts/eco_diff.py`` simulates release 1.1's and the ECO's synthesized
+netlists on the same 4,096 random words at their registers, macros, clock
+gates and ports, matches registers by name and the eight that synthesis
+left without one by the values of their inputs, and resolves each input of
+a new or changed register to a net that release 1.1 already holds, else to
+the cell that drives it:
+
+::
+
+   registers without a name: 8 matched, 0 not
+   eco plan: 34 new registers, 16 changed registers, 256 cells brought in, 110 cells of the start freed
+
+The frozen goals of the configuration were set from these numbers before
+the ECO that is signed off ran (the derivation stands beside them in
+``signoff/khamsin_vtx_realign.toml``). A first plan missed two bits of each
+indication register, whose inputs were zero on every random word, and its
+ECO failed the equivalence check with 29 registers (bits 5 and 6 of both
+interpreters, and the eight registers without a name, which the check
+paired with other cells of the same number). The script now counts an input
+that is almost constant on random words as changed when its cone reaches a
+new register, and the ECO gives the eight registers the ECO netlist's
+names. The goals were set again from the corrected plan before the ECO was
+run again.
+
+The ECO steps
+-------------
+
+``eco/realign.tcl`` opens release 1.1's final database and saves
+``eco_1_netlist``, ``eco_2_place``, ``eco_3_repair`` and ``5_2_route`` of the
+variant:
+
+::
+
+   eco netlist: 256 cells and 34 flops added, 0 ties, 36 cells removed
+   renamed: register _35389_, output _00491_            (eight lines)
+   clock: 0 new leaf buffers
+   placement: 9 inputs moved to a nearer buffered copy
+   [INFO RSZ-0038] Inserted 54 buffers in 34 nets.
+   repair: 0 cells of the start resized
+   eco route: 620 nets touched
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Every new flip-flop went onto an existing leaf of its own stage clock with
+room under 8 pins, beside a flip-flop of that leaf. The 54 buffers are
+fanout repair on touched nets, where the timer counts antenna diodes as
+loads. Release 1.1's ECO stage then ran on the result:
+
+::
+
+   flow mode, 5_2_route as routed:
+   worst slack max 0.530
+   worst slack min 0.035
+   [INFO RSZ-0038] Inserted 10 buffers in 25 nets.
+   flow mode, 5_3_eco after repair:
+   worst slack max 0.518
+   worst slack min 0.035
+   shift mode: nothing misses, the database is saved unchanged
+
+Scan chains
+-----------
+
+Each new flip-flop went between two flip-flops of the nearest core_clk
+chain. The scan flush of the ECO's netlist passed on all eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.1
+     - ECO
+   * - 0
+     - core_clk
+     - 889
+     - 906
+   * - 1
+     - core_clk
+     - 889
+     - 894
+   * - 2
+     - core_clk
+     - 889
+     - 901
+   * - 3, 4
+     - core_clk
+     - 889
+     - 889
+   * - 5
+     - core_clk
+     - 890
+     - 890
+   * - 6
+     - pkt_clk
+     - 146
+     - 146
+   * - 7
+     - reg_clk
+     - 91
+     - 91
+
+Frozen figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO
+     - Goal
+   * - cells_added
+     - 362
+     - at most 435
+   * - cells_removed
+     - 44
+     - at most 110
+   * - cells_resized
+     - 2
+     - at most 10
+   * - cells_moved
+     - 2
+     - at most 10
+   * - nets_rerouted
+     - 808
+     - at most 1,200
+
+The 44 removed cells are the 36 dead cells and the eight renamed registers,
+which also count among the added cells. The two resized and moved cells are
+buffers that release 1.1's ECO stage took from sg13g2_buf_2 to sg13g2_buf_4
+after the new flip-flops loaded their nets. Ports, pins, pin order and
+outline did not change. The ``[frozen]`` table names each exception.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (this build)
+     - ECO (this build)
+   * - placed cells, fill left out
+     - 35,132
+     - 35,459
+   * - core_clk setup, func, slow corner
+     - +0.530 ns
+     - +0.518 ns
+   * - hold, fast corner (func / shift / capture)
+     - +0.034 / +0.034 / +0.024 ns
+     - +0.035 / +0.050 / +0.024 ns
+   * - core_clk insertion latest, skew (func, clock report)
+     - 2.855 ns, 0.479 ns (release run)
+     - 2.867 ns, 0.491 ns
+   * - pkt_clk insertion latest, skew
+     - 2.165 ns, 0.114 ns (release run)
+     - 2.154 ns, 0.109 ns
+
+Worst paths through the ECO's cells
+-----------------------------------
+
+``make realign-paths`` (func, extracted parasitics of the ECO's layout):
+
+::
+
+   eco_realign_flop_32/D (sg13g2_sdfrbpq_1)   10.285    8.397    1.889 (MET)
+   u_rx_b/j1_frame_q[3]$_DFF_PN0P_/SCD (sg13g2_sdfrbpq_1)    1.055    1.165    0.110 (MET)
+
+The worst setup path through the new cells ends at a flag of receiver B,
+from ``u_rx_b/sized_sts_q[0]`` through the STS-1 select, with 1.889 ns to
+spare. The worst hold path is the scan link into a spliced chain neighbour.
+
+Layout
+------
+
+``runs/release_1.2_eco.png`` marks the 290 cells that the ECO brought in
+(256 cells and 34 flip-flops; the repair buffers are not marked). They lie
+beside receiver A and interpreter A in the north band, beside receiver B and
+interpreter B in the south band, and a few on the west channel between them.
+
+The testbench
+-------------
+
+The patched testbench's run ``test=realign`` re-aligns port A's STS-1s 8
+and 11 in frame 0 after their V1 bytes, with new pointers and the new data
+flag in the new frame 0, and moves port B's STS-1 6 later within frame 3,
+with new data flags in the next multiframe. On release 1.1's RTL it fails
+(first line ``status A trib 228 read 2001 ... 2006``, 743 errors); on the
+patched RTL it passes in about 15 s. The third case, on STS-1 11, answers a
+mutant that survived the first version of the run (bit 11 of the flag's
+load stuck at 1), which the run now fails with 376 errors. A second
+survivor, the flag loaded at column 7 instead of column 1, changes nothing
+at the ports while every V1 byte carries its marker (argument in the
+specification). The receiver's unit bench ``vtx_rx_realign_tb`` fails on a
+copy that loads the flag at the J1 byte (``make realign-flag-bad``), first
+in its case of alignment completed at column 1 and again at the J1 move in
+frame 3.
+
+Not run or open
+---------------
+
+- The release run of release 1.2 (both configurations from a clean checkout
+  with ``--release``) has not run.
+- The ECO was run on one route of release 1.1. It finds every object by
+  query, but the ``[frozen]`` exceptions name the removed cells and the two
+  resized buffers of this route, so another route may need other names.

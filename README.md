@@ -14,6 +14,8 @@ func, shift and capture.
 
 ![Routed layout of release 1.1, the release run of commit 0d7b597](runs/release_1.1.png)
 
+![Release 1.2's re-alignment ECO on release 1.1's layout, its 290 cells marked (build of commit aab7347)](runs/release_1.2_eco.png)
+
 ## Targets and results
 
 Release 1.1 is commit 0d7b597: the clock-gated design, with a power goal of
@@ -28,8 +30,15 @@ rebuilt by `git checkout 3f386fb` and `make signoff`. The
 continuous-integration figures are those of the last runs whose time is on
 record.
 
-| Target (specification) | Required | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
-|---|---|---|---|
+Release 1.2 is under way: the re-alignment fix as an ECO on release 1.1's
+routed database, with a sign-off configuration of its own
+(`signoff/khamsin_vtx_realign.toml`). Its column gives the sign-off run of
+the ECO built from commit aab7347 (`make VARIANT=realign signoff
+SIGNOFF_ARGS=--record` after `make route gds` of release 1.1, on one build
+folder), which is not a release run (`runs/release_1.2_eco.rst`).
+
+| Target (specification) | Required | Release 1.2 ECO (sign-off run of aab7347, not a release run) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
+|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
 | Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
 | core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
@@ -203,6 +212,7 @@ Known weaknesses (figures from the runs they name):
 | `tests/unit/` | unit testbenches; `tests/cases/` bad inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`, shared `common.sdc`) and the flow SDC |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, the ECO stage and the hand-off views |
+| `eco/` | release 1.2's re-alignment fix: the patch on the sources (RTL, the patched testbench's run `test=realign`, unit benches), the ECO script on release 1.1's routed database and its layout picture |
 | `mk/` | make targets of the project's checks, simulations and hand-off views |
 | `scripts/` | the project's own checks, simulations and hand-off scripts |
 | `signoff/` | sign-off configuration and the locked limits (open items would stand in `signoff/pending`) |
@@ -224,10 +234,14 @@ still does not repeat exactly from run to run (see the known weaknesses).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and placement, then `signoff run --early` on the placed database and the floorplan check with its bad cases |
+| `make test` | the test command: unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and placement, then `signoff run --early` on the placed database and the floorplan check with its bad cases; for release 1.2 the patched copy's lock, design and bench checks and its unit benches |
 | `make place` | synthesis through detailed placement, with timing reports in every mode |
-| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases (98 min 48 s in the release run of release 1.1, alone on the machine; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own after it |
-| `make handoff` | the hand-off views in `build/handoff/` from the final database, with the abstract check and the timing model comparison |
+| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases (98 min 48 s in the release run of release 1.1, alone on the machine; not in CI), for release 1.1 and then for release 1.2's ECO; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own after it |
+| `make handoff` | release 1.2's hand-off views in `build/handoff-flow-realign/` from the ECO's final database, with the abstract check and the timing model comparison; `HANDOFF_RESULTS=build/flow/results` builds release 1.1's into `build/handoff-flow/` |
+| `make VARIANT=realign route gds` | release 1.2's ECO: the patched copy synthesized, `scripts/eco_diff.py`, `eco/realign.tcl` on release 1.1's final database, then release 1.1's ECO and final stages, in `build/flow-realign/` |
+| `make VARIANT=realign signoff` | the ECO's sign-off run and own checks (plain `make signoff` runs it after release 1.1's) |
+| `make realign-checks` | the patched copy's unit benches and the receiver flag's bad copy |
+| `make realign-paths`, `make realign-picture` | the worst paths through the ECO's cells, and the layout picture with them marked |
 | `make controller-sdf` | the clock controllers' pulse pairs with routed delays at the slow and fast corners |
 | `make fast-clocking` | every core_clk and pkt_clk register and SRAM clock pin traced to its controller |
 | `make buffer-breakdown` | buffers and delay cells by cause and by the stage that added them |
