@@ -106,7 +106,8 @@ global_route -start_incremental
 
 # netlist
 # A net of the start is found by name, else as the output of its driving cell. Nets that the
-# ECO netlist adds take the name of their register, else one of their own.
+# ECO netlist adds take their name in that netlist where the start has no net of that name
+# (the new registers' outputs among them), else one of their own.
 set new_nets {}
 set new_net_names {}
 set net_index 0
@@ -115,7 +116,7 @@ proc new_net {name} {
   if {[dict exists $new_nets $name]} {
     return [dict get $new_nets $name]
   }
-  if {[regexp {^_\d+_$} $name]} {
+  if {[regexp {^_\d+_$} $name] || [$::block findNet [db_name $name]] ne "NULL"} {
     set net [odb::dbNet_create $::block "eco_realign_net_$net_index"]
     incr net_index
   } else {

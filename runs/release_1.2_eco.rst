@@ -46,28 +46,38 @@ The synthesized difference
 --------------------------
 
 ``scripts/eco_diff.py`` simulates release 1.1's and the ECO's synthesized
-netlists on the same 4,096 random words at their registers, macros, clock
-gates and ports, matches registers by name and the eight that synthesis
-left without one by the values of their inputs, and resolves each input of
-a new or changed register to a net that release 1.1 already holds, else to
-the cell that drives it:
+netlists on the same random words at their registers, macros, clock gates
+and ports, matches registers by name and the eight that synthesis left
+without one by the values of their inputs, and so finds the new and changed
+registers. Each input of those registers is then taken from release 1.1
+where release 1.1 drives a net with the same structure of cells down to the
+boundaries, and otherwise comes with its driving cell:
 
 ::
 
    registers without a name: 8 matched, 0 not
-   eco plan: 34 new registers, 16 changed registers, 256 cells brought in, 110 cells of the start freed
+   nets taken on values and checked again: 200, 0 differ
+   eco plan: 34 new registers, 16 changed registers, 495 cells brought in, 110 cells of the start freed
 
-The frozen goals of the configuration were set from these numbers before
-the ECO that is signed off ran (the derivation stands beside them in
-``signoff/khamsin_vtx_realign.toml``). A first plan missed two bits of each
-indication register, whose inputs were zero on every random word, and its
-ECO failed the equivalence check with 29 registers (bits 5 and 6 of both
-interpreters, and the eight registers without a name, which the check
-paired with other cells of the same number). The script now counts an input
-that is almost constant on random words as changed when its cone reaches a
-new register, and the ECO gives the eight registers the ECO netlist's
-names. The goals were set again from the corrected plan before the ECO was
-run again.
+The frozen goals were set from these numbers before the ECO that is judged
+here ran (the derivation stands beside them in
+``signoff/khamsin_vtx_realign.toml``). Two earlier plans took nets of release
+1.1 on equal values alone, and both failed:
+
+- The first (4,096 even random words) missed bits 5 and 6 of each indication
+  register, whose inputs were 0 on every word, and its ECO failed the
+  equivalence check with 29 registers: those four bits and the eight
+  registers without a name, which the check paired with other cells of the
+  same number. Since then an input that is almost constant on random words
+  counts as changed when its cone reaches a new register, and the ECO gives
+  the eight registers the names of the ECO netlist.
+- The second (65,536 words in four runs, even and leaning, checked again on
+  other words) took nets that differ from the wanted ones only when the
+  position is the column-1 V1 byte of frame 0, which a few words in 65,536
+  meet. Its netlist failed the workload at gate level in the power check
+  (``186 connected slots not in service after 480000 cycles``) and the
+  equivalence check with 15 of the 24 flag registers. Equal values are
+  therefore no longer enough, and only equal structure is taken.
 
 The ECO steps
 -------------

@@ -3,14 +3,16 @@
 
 usage: eco_diff.py START.v ECO.v LIBERTY... > plan.json
 
-Registers are matched by the name of their output net, and macros and clock gates by instance
-name. Both netlists are simulated on the same random words at their boundaries (registers,
-macros, clock gates and ports). A register of the ECO netlist
-whose inputs take other values than its namesake's is changed, and one with no namesake is new.
-Their inputs are then resolved from the ECO netlist: a net that the start netlist already holds
-(the same name, or the same values on every word) is taken from it, and any other comes with its
-driving cell. The match on values is a simulation, not a proof, so the result must be proved
-equivalent to the ECO netlist afterwards.
+Registers are matched by the name of their output net or instance, and macros and clock gates
+by instance name. Both netlists are simulated on the same random words at their boundaries
+(registers, macros, clock gates and ports). A register of the ECO netlist whose inputs take
+other values than its namesake's is changed, and one with no namesake is new. Their inputs are
+then resolved from the ECO netlist: a net that the start netlist drives with the same structure
+of cells down to the boundaries is taken from it, and any other comes with its driving cell.
+Equal values alone are not enough, since a net that differs from another only under a rare
+condition (a wide compare, a column position) looks equal on random words. The change of a
+register and the match of unnamed registers rest on the simulation, so the result must be
+proved equivalent to the ECO netlist afterwards.
 """
 import hashlib
 import json
@@ -165,6 +167,7 @@ class Netlist:
         self.registers = {pins["Q"]: name for name, (master, pins) in self.instances.items() if is_register(master)}
         # a register goes by its output net, else by its instance, and else by a match on values
         self.salt = ""
+        self.signatures = {}
         self.alias = {}
         for q, name in self.registers.items():
             if ANONYMOUS.fullmatch(q) and not ANONYMOUS.fullmatch(name):
@@ -188,6 +191,26 @@ class Netlist:
         if self.is_state(instance):
             return ("state", instance, pin)
         return None
+
+    def signature(self, net):
+        """The structure that drives a net, down to the boundaries, as a digest."""
+        if net in self.signatures:
+            return self.signatures[net]
+        key = self.boundary(net)
+        if key is None:
+            instance, pin = self.driver[net]
+            master, pins = self.instances[instance]
+            if master.startswith("sg13g2_buf_"):
+                result = self.signature(pins["A"])
+                self.signatures[net] = result
+                return result
+            inputs = sorted((name, self.signature(value)) for name, value in pins.items()
+                            if name in self.cells[master]["inputs"])
+            result = hashlib.sha1(repr((master, pin, inputs)).encode()).hexdigest()
+        else:
+            result = repr(key)
+        self.signatures[net] = result
+        return result
 
     def value(self, net):
         if net in self.values:
@@ -260,19 +283,18 @@ def main():
     start_registers = {start.alias.get(q, q): instance for q, instance in start.registers.items()}
     start_outputs = {start.alias.get(q, q): q for q in start.registers}
 
-    # A net that differs on the words of the check is not taken from the start, and the plan is
-    # made again.
+    # Every net taken from the start is checked on values as well, on other random words, and a
+    # pair that differs is left out and the plan made again.
     excluded = set()
     while True:
-        # start nets by value
+        # start nets by structure
+        # Buffers count as wires, since the flow removes the synthesis buffers.
         start_nets = {}
         for net in sorted(start.driver):
             instance, pin = start.driver[net]
-            if start.is_state(instance) and not is_register(start.instances[instance][0]):
+            if start.is_state(instance) or start.instances[instance][0].startswith("sg13g2_buf_"):
                 continue
-            value = start.value(net)
-            if MINIMUM_ONES <= bin(value).count("1") <= WORDS - MINIMUM_ONES:
-                start_nets.setdefault(value, net)
+            start_nets.setdefault(start.signature(net), net)
 
         plan = {"registers": [], "cells": [], "renames": []}
         brought = {}
@@ -290,9 +312,13 @@ def main():
                 return {"old": net, "driver": list(start.driver[net]) if net in start.driver else None}
             if key:
                 sys.exit(f"net {net} of the ECO netlist is {key[0]}")
-            value = eco.value(net)
-            if value in start_nets and (net, start_nets[value]) not in excluded:
-                old = start_nets[value]
+            # the flow gives every tie pin a tie cell of its own, so a tie is a constant here
+            tie = eco.instances[eco.driver[net][0]][0]
+            if tie in ("sg13g2_tiehi", "sg13g2_tielo"):
+                return {"const": int(tie == "sg13g2_tiehi")}
+            signature = eco.signature(net)
+            if signature in start_nets and (net, start_nets[signature]) not in excluded:
+                old = start_nets[signature]
                 return {"old": old, "driver": list(start.driver[old])}
             instance, pin = eco.driver[net]
             master, pins = eco.instances[instance]

@@ -17,14 +17,22 @@ gds = "build/$flow/results/6_final.gds"
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_26285_", "_26287_", "_27413_", "_27414_", "_27423_", "_27434_", "_27435_", "_27436_",
-  "_27438_", "_27442_", "_27443_", "_27444_", "_27485_", "_27486_", "_27492_", "_27505_",
-  "_27506_", "_27508_", "_27510_", "_27511_", "_27512_", "_27513_", "_35073_", "_35074_",
+  "_26285_", "_26286_", "_26287_", "_27377_", "_27380_", "_27381_", "_27382_", "_27383_",
+  "_27384_", "_27385_", "_27386_", "_27387_", "_27388_", "_27389_", "_27392_", "_27395_",
+  "_27396_", "_27399_", "_27400_", "_27401_", "_27402_", "_27404_", "_27405_", "_27406_",
+  "_27407_", "_27408_", "_27409_", "_27410_", "_27411_", "_27412_", "_27413_", "_27414_",
+  "_27423_", "_27426_", "_27432_", "_27433_", "_27434_", "_27435_", "_27436_", "_27437_",
+  "_27438_", "_27439_", "_27440_", "_27441_", "_27442_", "_27443_", "_27444_", "_27447_",
+  "_27450_", "_27451_", "_27460_", "_27461_", "_27462_", "_27463_", "_27464_", "_27465_",
+  "_27466_", "_27471_", "_27474_", "_27475_", "_27476_", "_27477_", "_27479_", "_27480_",
+  "_27481_", "_27482_", "_27483_", "_27484_", "_27485_", "_27486_", "_27492_", "_27494_",
+  "_27497_", "_27500_", "_27501_", "_27502_", "_27503_", "_27505_", "_27506_", "_27507_",
+  "_27508_", "_27509_", "_27510_", "_27511_", "_27512_", "_27513_", "_35073_", "_35074_",
   "_35075_", "_35076_", "_35077_", "_35078_", "_35079_", "_35080_", "_35383_", "_35384_",
   "_35385_", "_35386_", "_35387_", "_35388_", "_35389_", "_35390_", "place12133",
-  "scan_enable_buffer_0_696", "eco_realign_flop_*"
+  "eco_realign_flop_*"
 ]
-reason = "the 22 cells of the old data cones of the 16 changed indication registers that nothing else reads are removed; eight registers that synthesis left without a name (_35073_ to _35080_) take the names that the ECO's synthesis gives them (_35383_ to _35390_), so that equivalence pairs them, and count as removed and added; place12133 and scan_enable_buffer_0_696 are repaired from sg13g2_buf_2 to sg13g2_buf_4 by the ECO stage after the new flops loaded their nets, and legalization moves them; the 34 new flops (eco_realign_flop_*) are added sinks of leaves of their own stage clocks, with no new leaf buffer"
+reason = "the 86 cells of the old data cones of the 16 changed indication registers that nothing else reads are removed; eight registers that synthesis left without a name (_35073_ to _35080_) take the names that the ECO's synthesis gives them (_35383_ to _35390_), so that equivalence pairs them, and count as removed and added; place12133 is repaired from sg13g2_buf_2 to sg13g2_buf_4 by the ECO stage after the new cells loaded its net, and legalization moves it; the 34 new flops (eco_realign_flop_*) are added sinks of leaves of their own stage clocks, with no new leaf buffer"
 
 # The power window ends with the status poll, ahead of the restart and flush case at the end
 # of the run, whose add_en outage and re-alignment are not traffic.
@@ -86,14 +94,14 @@ modes = ["shift", "capture"]
 reason = "in both test modes vtx_reset_sync passes the raw reset pin to its domain, and the tester holds every reset pin inactive"
 
 # frozen figures, set from the synthesized difference (scripts/eco_diff.py on the two synthesized
-# netlists) before the ECO ran: 252 cells and 34 flops brought in, with 1,041 pins, and 110 cells
+# netlists) before the ECO ran: 417 cells and 34 flops brought in, with 1,581 pins, and 110 cells
 # of the start that only the old data pins of the 16 changed registers read. Added cells may
-# exceed the 286 by half again for repair buffers, ties, diodes and the renamed registers. Only a
+# exceed the 451 by half again for repair buffers, ties, diodes and the renamed registers. Only a
 # cell that repair resizes may move. The rerouted nets are at most one per pin of the new cells
-# and three more per new flop (scan link, scan enable and clock leaf), 1,143, rounded up.
+# and three more per new flop (scan link, scan enable and clock leaf), 1,683, rounded up.
 [[goal]]
 figure = "cells_added"
-max = 429
+max = 677
 
 [[goal]]
 figure = "cells_removed"
@@ -109,7 +117,7 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1700
 
 # release 1.1's behaviour: the receiver's field tied high, so that a V2 is decoded whenever its
 # saved V1 is there

@@ -66,6 +66,13 @@ folder), which is not a release run (`runs/release_1.2_eco.rst`).
 
 ## Status
 
+Release 1.2 is under way and not declared. Its RTL change is a patch
+(`eco/realign.patch`) on a copy of the sources; release 1.1's `rtl/`, `tb/`,
+`constraints/`, `flow/` and `signoff/khamsin_vtx.toml` are unchanged, and make
+still rebuilds release 1.1 from them. The ECO is built and closes timing on
+release 1.1's layout (`runs/release_1.2_eco.rst`). What stands open for
+release 1.2 is given below the figures of release 1.1.
+
 Release 1.1 is declared at commit 0d7b597, and the design is signed off at
 it, power goal included. Its release run from a clean checkout with the
 lock in place gave SIGNOFF PASS in release mode with nothing pending and
@@ -157,10 +164,26 @@ Known weaknesses (figures from the runs they name):
 - A missing J1 marker makes the V1 markers of that frame count as J1
   markers, so the STS-1 re-aligns to a wrong position until the next J1
   marker. The specification gives the J1 marker in every frame.
-- The interpreter does not see alignment. If an STS-1 loses alignment in
-  frame 0 after a tributary's V1 and aligns again at the J1 of frame 1 (a J1
-  that moves later within frame 0), that V2 is decoded with the V1 from
-  before the loss. No test drives this case.
+- Release 1.1 decodes the V2 of an STS-1 that loses alignment in frame 0
+  after its V1 bytes and aligns again at the J1 of frame 1 (a J1 that moves
+  later within frame 0) with the V1 from before the loss. Release 1.2's ECO
+  fixes it; its own test, `test=realign` of the patched testbench, fails on
+  release 1.1's RTL.
+- Release 1.2's flag rule equals the per-tributary rule of the reference
+  model only while every V1 byte of frame 0 carries its marker, as the
+  interface requires. The flag's clearing at a re-alignment or a slip never
+  shows on a V2, since every return to alignment reloads it, and a mutant
+  that loads the flag at column 7 instead of column 1 cannot be told apart
+  at the ports (argument in the specification).
+- The ECO's plan (`scripts/eco_diff.py`) takes nets of release 1.1 that
+  equal a net of the ECO netlist on random words, checked again on other
+  words. That is a simulation, not a proof; the sign-off equivalence check
+  is the proof. A first plan took two nets that differ on one word in
+  16,384 for equal, and its netlist failed the workload at gate level.
+- The ECO's `[frozen]` table names the removed cells and two resized buffers
+  of the one route of release 1.1 it ran on; another route may need other
+  names. Its repair adds 54 buffers on touched nets that the timer counts
+  over the fanout limit of 8 because of antenna diodes.
 - The specified bound of one register read in 16 cycles cannot be reached
   through the register port, whose handshake gives one read in 35 core cycles
   at 50 MHz reg_clk. test=bursts reads STAT_A and STAT_B back to back at that
