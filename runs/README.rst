@@ -227,6 +227,15 @@ dash means the run did not reach that step.
      - 0
      - 0
      - 675,940 um2 of cells, die 3,773,480 um2
+   * - `Release 1.2 re-alignment ECO <release_1.2_eco.rst>`_ (commit 7091427)
+     - GDS of the ECO on release 1.1's layout; sign-off run not finished in the session (equiv and frozen passed)
+     - +0.530 ns (flow report)
+     - +1.957 ns (flow report)
+     - 0
+     - +0.024 ns (capture, flow report)
+     - \-
+     - 0 (router)
+     - 680,845 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

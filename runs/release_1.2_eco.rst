@@ -3,7 +3,7 @@ Release 1.2: the re-alignment ECO
 
 Release 1.2 changes the decode of a V2 after a re-alignment (specification,
 first pointer after alignment) as an ECO on release 1.1's routed database.
-The figures below come from one build of commit aab7347 on this machine:
+The figures below come from one build of commit 7091427 on this machine:
 ``make route gds`` for release 1.1, then ``make VARIANT=realign route gds``
 for the ECO, eight threads. The sign-off figures of the ECO come from the
 run of ``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` on the same
@@ -88,30 +88,31 @@ variant:
 
 ::
 
-   eco netlist: 256 cells and 34 flops added, 0 ties, 36 cells removed
+   eco netlist: 417 cells and 34 flops added, 10 ties, 86 cells removed
    renamed: register _35389_, output _00491_            (eight lines)
    clock: 0 new leaf buffers
-   placement: 9 inputs moved to a nearer buffered copy
-   [INFO RSZ-0038] Inserted 54 buffers in 34 nets.
+   placement: 6 inputs moved to a nearer buffered copy
+   [INFO RSZ-0038] Inserted 67 buffers in 46 nets.
    repair: 0 cells of the start resized
-   eco route: 620 nets touched
+   eco route: 825 nets touched
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
 Every new flip-flop went onto an existing leaf of its own stage clock with
-room under 8 pins, beside a flip-flop of that leaf. The 54 buffers are
-fanout repair on touched nets, where the timer counts antenna diodes as
-loads. Release 1.1's ECO stage then ran on the result:
+room under 8 pins, beside a flip-flop of that leaf, and the ten flip-flops
+without a reset got a tie cell each. The 67 buffers are fanout repair on
+touched nets, where the timer counts antenna diodes as loads. Release 1.1's
+ECO stage then ran on the result:
 
 ::
 
    flow mode, 5_2_route as routed:
    worst slack max 0.530
    worst slack min 0.035
-   [INFO RSZ-0038] Inserted 10 buffers in 25 nets.
+   [INFO RSZ-0038] Inserted 8 buffers in 25 nets.
    flow mode, 5_3_eco after repair:
-   worst slack max 0.518
-   worst slack min 0.035
+   worst slack max 0.530
+   worst slack min 0.040
    shift mode: nothing misses, the database is saved unchanged
 
 Scan chains
@@ -134,11 +135,11 @@ chain. The scan flush of the ECO's netlist passed on all eight chains.
    * - 1
      - core_clk
      - 889
-     - 894
+     - 893
    * - 2
      - core_clk
      - 889
-     - 901
+     - 902
    * - 3, 4
      - core_clk
      - 889
@@ -166,25 +167,25 @@ Frozen figures
      - ECO
      - Goal
    * - cells_added
-     - 362
-     - at most 435
+     - 544
+     - at most 677
    * - cells_removed
-     - 44
+     - 94
      - at most 110
    * - cells_resized
-     - 2
+     - 1
      - at most 10
    * - cells_moved
-     - 2
+     - 1
      - at most 10
    * - nets_rerouted
-     - 808
-     - at most 1,200
+     - 1,129
+     - at most 1,700
 
-The 44 removed cells are the 36 dead cells and the eight renamed registers,
-which also count among the added cells. The two resized and moved cells are
-buffers that release 1.1's ECO stage took from sg13g2_buf_2 to sg13g2_buf_4
-after the new flip-flops loaded their nets. Ports, pins, pin order and
+The 94 removed cells are the 86 dead cells and the eight renamed registers,
+which also count among the added cells. The resized and moved cell is a
+buffer that release 1.1's ECO stage took from sg13g2_buf_2 to sg13g2_buf_4
+after the new cells loaded its net. Ports, pins, pin order and
 outline did not change. The ``[frozen]`` table names each exception.
 
 Before and after
@@ -196,15 +197,15 @@ Before and after
    * - Figure
      - Release 1.1 (this build)
      - ECO (this build)
-   * - placed cells, fill left out
+   * - placed cells, fill left out (flow report)
      - 35,132
-     - 35,459
-   * - core_clk setup, func, slow corner
+     - 35,580
+   * - core_clk setup, func, slow corner (flow report)
      - +0.530 ns
-     - +0.518 ns
-   * - hold, fast corner (func / shift / capture)
+     - +0.530 ns
+   * - hold, fast corner, func / shift / capture (flow report)
      - +0.034 / +0.034 / +0.024 ns
-     - +0.035 / +0.050 / +0.024 ns
+     - +0.040 / +0.040 / +0.024 ns
    * - core_clk insertion latest, skew (func, clock report)
      - 2.855 ns, 0.479 ns (release run)
      - 2.867 ns, 0.491 ns
@@ -215,22 +216,23 @@ Before and after
 Worst paths through the ECO's cells
 -----------------------------------
 
-``make realign-paths`` (func, extracted parasitics of the ECO's layout):
+``scripts/realign_paths.tcl`` (``make realign-paths``; func, extracted
+parasitics of the ECO's layout):
 
 ::
 
-   eco_realign_flop_32/D (sg13g2_sdfrbpq_1)   10.285    8.397    1.889 (MET)
-   u_rx_b/j1_frame_q[3]$_DFF_PN0P_/SCD (sg13g2_sdfrbpq_1)    1.055    1.165    0.110 (MET)
+   eco_realign_flop_33/D (sg13g2_sdfrbpq_1)   10.296    8.737    1.559 (MET)
+   u_rx_b/j1_frame_q[3]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    1.054    1.165    0.111 (MET)
 
 The worst setup path through the new cells ends at a flag of receiver B,
-from ``u_rx_b/sized_sts_q[0]`` through the STS-1 select, with 1.889 ns to
+from ``u_rx_b/sized_sts_q[0]`` through the STS-1 select, with 1.559 ns to
 spare. The worst hold path is the scan link into a spliced chain neighbour.
 
 Layout
 ------
 
-``runs/release_1.2_eco.png`` marks the 290 cells that the ECO brought in
-(256 cells and 34 flip-flops; the repair buffers are not marked). They lie
+``runs/release_1.2_eco.png`` marks the 461 cells that the ECO brought in
+(417 cells, 34 flip-flops and 10 ties; the repair buffers are not marked). They lie
 beside receiver A and interpreter A in the north band, beside receiver B and
 interpreter B in the south band, and a few on the west channel between them.
 
@@ -252,8 +254,35 @@ copy that loads the flag at the J1 byte (``make realign-flag-bad``), first
 in its case of alignment completed at column 1 and again at the J1 move in
 frame 3.
 
+Sign-off run
+------------
+
+``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` on this build had
+not ended when the record was written. The command's checks that had ended
+all passed:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 165 s
+   PASS  bench        14 of 14 items passed, 287 s
+   PASS  routing      6 of 6 items passed, 430 s
+   PASS  equiv        6 of 6 items passed, 451 s
+
+with lock, design, size, structure, antenna, placement, grid and crossings.
+The equivalence check proves every register of the ECO's final netlist
+equal to the patched copy's synthesis. The project's clock report, clock
+paths, routed floorplan check, fast-domain clocking, gate enables,
+controller pulses, four-state reset and scan flush passed on the ECO's
+layout, with their bad cases failing. The buffer breakdown stopped (``cannot
+read build/flow-realign/results/3_2_placed.odb``): it attributes buffers to
+the stages of its own flow folder, which the ECO lacks.
+
 Not run or open
 ---------------
+
+- The rest of the sign-off run (power, IR drop, DRC, LVS, timing, coverage,
+  mutants, gatesim, faults, record) and the hand-off views of the ECO.
+- The buffer breakdown on the ECO's layout.
 
 - The release run of release 1.2 (both configurations from a clean checkout
   with ``--release``) has not run.

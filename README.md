@@ -14,7 +14,7 @@ func, shift and capture.
 
 ![Routed layout of release 1.1, the release run of commit 0d7b597](runs/release_1.1.png)
 
-![Release 1.2's re-alignment ECO on release 1.1's layout, its 290 cells marked (build of commit aab7347)](runs/release_1.2_eco.png)
+![Release 1.2's re-alignment ECO on release 1.1's layout, its 461 cells marked (build of commit 7091427)](runs/release_1.2_eco.png)
 
 ## Targets and results
 
@@ -33,36 +33,36 @@ record.
 Release 1.2 is under way: the re-alignment fix as an ECO on release 1.1's
 routed database, with a sign-off configuration of its own
 (`signoff/khamsin_vtx_realign.toml`). Its column gives the sign-off run of
-the ECO built from commit aab7347 (`make VARIANT=realign signoff
+the ECO built from commit 7091427 (`make VARIANT=realign signoff
 SIGNOFF_ARGS=--record` after `make route gds` of release 1.1, on one build
 folder), which is not a release run (`runs/release_1.2_eco.rst`).
 
-| Target (specification) | Required | Release 1.2 ECO (sign-off run of aab7347, not a release run) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
+| Target (specification) | Required | Release 1.2 ECO (sign-off run of 7091427, not a release run) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
-| Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
-| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
-| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.880 ns | +1.929 ns |
-| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.040 ns (func), +0.024 ns (shift), +0.025 ns (capture); slow corner +0.111 ns | fast +0.032, +0.029, +0.022 ns; slow +0.034 ns |
-| Clock gate enables, slow corner | slack >= 0 (0.3 ns at placement) | +2.283 ns on the routed layout, every mode (127 gates timed) | no target then (22 gates) |
-| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | pass |
-| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.855 ns latest, pkt 2.165 ns latest (clock report, slow corner, func and capture) | core 2.971 ns, pkt 1.990 ns |
-| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.479 ns, pkt 0.114 ns | core 0.470 ns, pkt 0.138 ns |
-| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin 0.088 to 0.201 ns ahead of its earliest capture flop, every mode | worst -0.000 ns |
-| Add byte after its add_en | within 7 cycles | exactly 4 cycles (bench assertion, every run) | 4 cycles |
-| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 648 |
-| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die 2371.20 x 1591.38 um (3,773,480 um2), core utilization 55.8% routed | die 2376.48 x 1595.16 um (3,790,866 um2), 55.7% |
-| Pin edges, macro orientation, layers | as specified | floorplan check passes on the placed and the routed design | passes |
-| DRC, LVS, antennas | clean | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | the same |
-| Slew, capacitance and fanout limits | met | electrical 28 of 28 | 28 of 28 |
-| Static IR drop | 3% per rail | 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the TopMetal1 pins | 0.172% (2.06 mV) |
-| Coverage of the RTL | 90% lines and branches | 98.25% and 98.08% | 98.0% and 97.7% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 1, 99 and 100 | 29 of 30, 19 of 20; survivors 2 and 98 |
-| Size | about 30,000 cells as placed | 23,775 synthesized (21,745 logic), 35,132 placed and routed (power report, fill cells left out) | 25,357 synthesized (23,052 logic), 36,522 placed |
-| Clock controllers with routed delays | two pulses per trigger, no runt | passes at the slow and fast corners, with its three bad cases failing | passes |
-| Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 4.3 ps | pass (35 ps allowed then) |
-| Continuous integration | 20 minutes | 974 s, 9 of 9 passed (`.ci/run` on a fresh clone of 0eae8d3, whose tests equal those of 0d7b597) | 787 s (CI of e6cb51b) |
-| Bench runs | 40 s | 107 s for the seven runs (missed; the bench is locked) | 76 s (missed) |
+| Sign-off | SIGNOFF PASS | not finished in this session: the checks that ended passed (lock, design, size, structure, antenna, placement, frozen, bench, grid, crossings, routing, equiv among them); the release run has not run | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
+| Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | see the status section | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
+| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture (flow report of the ECO's final layout); shift +6.98 ns on the clock paths, +1.20 ns on the reset pins' maximum delay | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
+| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.957 ns (flow report) | +1.880 ns | +1.929 ns |
+| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.040 ns (func), +0.040 ns (shift), +0.024 ns (capture); slow corner +0.112 ns (flow report) | fast corner +0.040 ns (func), +0.024 ns (shift), +0.025 ns (capture); slow corner +0.111 ns | fast +0.032, +0.029, +0.022 ns; slow +0.034 ns |
+| Clock gate enables, slow corner | slack >= 0 (0.3 ns at placement) | gate enable check passes on the ECO's layout in every mode | +2.283 ns on the routed layout, every mode (127 gates timed) | no target then (22 gates) |
+| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc of the ECO's run: see the status section | constrained and sdc checks pass | pass |
+| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.854 ns latest, pkt 2.158 ns latest (clock report, func and capture) | core 2.855 ns latest, pkt 2.165 ns latest (clock report, slow corner, func and capture) | core 2.971 ns, pkt 1.990 ns |
+| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.479 ns, pkt 0.111 ns | core 0.479 ns, pkt 0.114 ns | core 0.470 ns, pkt 0.138 ns |
+| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin 0.077 to 0.201 ns ahead of its earliest capture flop | every pin 0.088 to 0.201 ns ahead of its earliest capture flop, every mode | worst -0.000 ns |
+| Add byte after its add_en | within 7 cycles | 4 cycles (bench assertion, every run of the patched bench) | exactly 4 cycles (bench assertion, every run) | 4 cycles |
+| Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 648 | 648 |
+| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die unchanged (2371.20 x 1591.38 um), core utilization 55.9% routed; ports, pins, pin order and outline frozen | die 2371.20 x 1591.38 um (3,773,480 um2), core utilization 55.8% routed | die 2376.48 x 1595.16 um (3,790,866 um2), 55.7% |
+| Pin edges, macro orientation, layers | as specified | floorplan check passes on the ECO's layout | floorplan check passes on the placed and the routed design | passes |
+| DRC, LVS, antennas | clean | antenna passes; DRC and LVS of the ECO's run: see the status section | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | the same |
+| Slew, capacitance and fanout limits | met | see the status section | electrical 28 of 28 | 28 of 28 |
+| Static IR drop | 3% per rail | see the status section | 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the TopMetal1 pins | 0.172% (2.06 mV) |
+| Coverage of the RTL | 90% lines and branches | see the status section | 98.25% and 98.08% | 98.0% and 97.7% |
+| Mutants caught | 26 of 30, 14 of 20 in control | see the status section | 29 of 30, 18 of 20; survivors 1, 99 and 100 | 29 of 30, 19 of 20; survivors 2 and 98 |
+| Size | about 30,000 cells as placed | 23,964 synthesized from the patched copy (21,898 logic), 35,580 placed and routed (flow report) | 23,775 synthesized (21,745 logic), 35,132 placed and routed (power report, fill cells left out) | 25,357 synthesized (23,052 logic), 36,522 placed |
+| Clock controllers with routed delays | two pulses per trigger, no runt | see the status section | passes at the slow and fast corners, with its three bad cases failing | passes |
+| Hand-off views | built and checked | see the status section | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 4.3 ps | pass (35 ps allowed then) |
+| Continuous integration | 20 minutes | 1,008 s, 11 of 11 passed (`.ci/run` on a fresh clone of aab7347, beside a sign-off run) | 974 s, 9 of 9 passed (`.ci/run` on a fresh clone of 0eae8d3, whose tests equal those of 0d7b597) | 787 s (CI of e6cb51b) |
+| Bench runs | 40 s | eight runs with `test=realign` (about 15 s); total in the status section | 107 s for the seven runs (missed; the bench is locked) | 76 s (missed) |
 
 ## Status
 
@@ -70,8 +70,36 @@ Release 1.2 is under way and not declared. Its RTL change is a patch
 (`eco/realign.patch`) on a copy of the sources; release 1.1's `rtl/`, `tb/`,
 `constraints/`, `flow/` and `signoff/khamsin_vtx.toml` are unchanged, and make
 still rebuilds release 1.1 from them. The ECO is built and closes timing on
-release 1.1's layout (`runs/release_1.2_eco.rst`). What stands open for
-release 1.2 is given below the figures of release 1.1.
+release 1.1's layout (`runs/release_1.2_eco.rst`).
+
+The sign-off run of the ECO built from commit 7091427 (`make VARIANT=realign
+signoff SIGNOFF_ARGS=--record`, on a build folder that
+already held release 1.1's rebuilt layout) had not ended when this was
+written. Of the command's checks, these had passed: lock, design, size,
+structure, antenna, placement, frozen (figures within their goals: 544
+cells added, 94 removed, 1 resized and moved, 1,129 nets rerouted), bench
+(eight runs), grid, crossings, routing and equiv, which proves the ECO's
+netlist equal to the patched copy's synthesis register by register. Of the
+project's own scripts on the ECO's layout, these passed: the clock report in
+all three modes (core_clk 2.854 ns latest and 0.479 ns skew, pkt_clk 2.158
+ns and 0.111 ns, every SRAM clock pin 0.077 to 0.201 ns ahead of its capture
+flops), clock paths, the floorplan check of the routed layout, fast-domain
+clocking, gate enables in every mode, controller pulses, four-state reset
+and the scan flush through all eight chains with the new flip-flops, with
+their bad cases failing as they must. The buffer breakdown could not run
+on the ECO: it reads the placement stages of its own flow folder, which the
+ECO does not have. Power, IR drop, DRC, LVS, timing, coverage, mutants,
+gatesim, faults, the record and the hand-off views of the ECO had not
+finished and are open.
+
+Open for release 1.2:
+
+- The full sign-off run of the ECO configuration, its record row in
+  `runs/signoff.csv`, and the release run of both configurations from a
+  clean checkout with `--release`.
+- The buffer breakdown on the ECO's layout (above).
+- The per-run times of the gate-level runs of release 1.1's release run
+  were not read; the ECO configuration adds an eighth run of about 15 s.
 
 Release 1.1 is declared at commit 0d7b597, and the design is signed off at
 it, power goal included. Its release run from a clean checkout with the
