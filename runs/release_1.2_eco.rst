@@ -268,7 +268,8 @@ all passed:
    PASS  routing      6 of 6 items passed, 430 s
    PASS  equiv        6 of 6 items passed, 451 s
 
-with lock, design, size, structure, antenna, placement, grid and crossings.
+with lock, design, size, structure, antenna, placement, grid, crossings,
+parasitics, electrical (28 of 28), slack (57 of 57) and corners.
 The equivalence check proves every register of the ECO's final netlist
 equal to the patched copy's synthesis. The project's clock report, clock
 paths, routed floorplan check, fast-domain clocking, gate enables,
@@ -280,8 +281,9 @@ the stages of its own flow folder, which the ECO lacks.
 Not run or open
 ---------------
 
-- The rest of the sign-off run (power, IR drop, DRC, LVS, timing, coverage,
-  mutants, gatesim, faults, record) and the hand-off views of the ECO.
+- The rest of the sign-off run (power, IR drop, DRC, LVS, clocks, sdc,
+  constrained, exceptions, coverage, mutants, gatesim, faults, goals,
+  record) and the hand-off views of the ECO.
 - The buffer breakdown on the ECO's layout.
 
 - The release run of release 1.2 (both configurations from a clean checkout

@@ -39,7 +39,7 @@ folder), which is not a release run (`runs/release_1.2_eco.rst`).
 
 | Target (specification) | Required | Release 1.2 ECO (sign-off run of 7091427, not a release run) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not finished in this session: the checks that ended passed (lock, design, size, structure, antenna, placement, frozen, bench, grid, crossings, routing, equiv among them); the release run has not run | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
+| Sign-off | SIGNOFF PASS | not finished in this session: the checks that ended passed (lock, design, size, structure, antenna, placement, frozen, bench, grid, crossings, routing, parasitics, electrical, slack, corners, equiv); the release run has not run | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
 | Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | see the status section | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
 | core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture (flow report of the ECO's final layout); shift +6.98 ns on the clock paths, +1.20 ns on the reset pins' maximum delay | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
 | pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.957 ns (flow report) | +1.880 ns | +1.929 ns |
@@ -54,7 +54,7 @@ folder), which is not a release run (`runs/release_1.2_eco.rst`).
 | Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die unchanged (2371.20 x 1591.38 um), core utilization 55.9% routed; ports, pins, pin order and outline frozen | die 2371.20 x 1591.38 um (3,773,480 um2), core utilization 55.8% routed | die 2376.48 x 1595.16 um (3,790,866 um2), 55.7% |
 | Pin edges, macro orientation, layers | as specified | floorplan check passes on the ECO's layout | floorplan check passes on the placed and the routed design | passes |
 | DRC, LVS, antennas | clean | antenna passes; DRC and LVS of the ECO's run: see the status section | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | the same |
-| Slew, capacitance and fanout limits | met | see the status section | electrical 28 of 28 | 28 of 28 |
+| Slew, capacitance and fanout limits | met | electrical 28 of 28 (sign-off run of 7091427) | electrical 28 of 28 | 28 of 28 |
 | Static IR drop | 3% per rail | see the status section | 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the TopMetal1 pins | 0.172% (2.06 mV) |
 | Coverage of the RTL | 90% lines and branches | see the status section | 98.25% and 98.08% | 98.0% and 97.7% |
 | Mutants caught | 26 of 30, 14 of 20 in control | see the status section | 29 of 30, 18 of 20; survivors 1, 99 and 100 | 29 of 30, 19 of 20; survivors 2 and 98 |
@@ -78,8 +78,9 @@ already held release 1.1's rebuilt layout) had not ended when this was
 written. Of the command's checks, these had passed: lock, design, size,
 structure, antenna, placement, frozen (figures within their goals: 544
 cells added, 94 removed, 1 resized and moved, 1,129 nets rerouted), bench
-(eight runs), grid, crossings, routing and equiv, which proves the ECO's
-netlist equal to the patched copy's synthesis register by register. Of the
+(eight runs), grid, crossings, routing, parasitics, electrical (28 of 28),
+slack (57 of 57, every mode and corner), corners and equiv, which proves the
+ECO's netlist equal to the patched copy's synthesis register by register. Of the
 project's own scripts on the ECO's layout, these passed: the clock report in
 all three modes (core_clk 2.854 ns latest and 0.479 ns skew, pkt_clk 2.158
 ns and 0.111 ns, every SRAM clock pin 0.077 to 0.201 ns ahead of its capture
@@ -88,9 +89,9 @@ clocking, gate enables in every mode, controller pulses, four-state reset
 and the scan flush through all eight chains with the new flip-flops, with
 their bad cases failing as they must. The buffer breakdown could not run
 on the ECO: it reads the placement stages of its own flow folder, which the
-ECO does not have. Power, IR drop, DRC, LVS, timing, coverage, mutants,
-gatesim, faults, the record and the hand-off views of the ECO had not
-finished and are open.
+ECO does not have. Power, IR drop, DRC, LVS, clocks, sdc, constrained,
+exceptions, coverage, mutants, gatesim, faults, goals, the record and the
+hand-off views of the ECO had not finished and are open.
 
 Open for release 1.2:
 
