@@ -12,7 +12,7 @@ $(FLOW_DIR)/reports/buffer_breakdown.rpt: $(FINAL) scripts/buffer_breakdown.tcl
 buffer-breakdown-bad: $(FINAL)
 	@mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) tests/cases/buffer_stray/add_buffer.tcl
-	DATABASE=$(FLOW_DIR)/buffer_stray.odb STAGES=$(RESULTS) $(OPENROAD) scripts/buffer_breakdown.tcl \
+	DATABASE=$(FLOW_DIR)/buffer_stray.odb STAGES=$(or $(BREAKDOWN_STAGES),$(RESULTS)) $(OPENROAD) scripts/buffer_breakdown.tcl \
 		> $(FLOW_DIR)/reports/buffer_stray.log 2>&1 || echo "status $$?" >> $(FLOW_DIR)/reports/buffer_stray.log
 	grep "^FAIL no cause for stray_buffer sg13g2_buf_2" $(FLOW_DIR)/reports/buffer_stray.log
 	grep -x "status 1" $(FLOW_DIR)/reports/buffer_stray.log

@@ -1,6 +1,29 @@
 set database $::env(DATABASE)
-set stage_dir [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : [file dirname $database]}]
+# STAGES (or BREAKDOWN_STAGES) names the folder of the flow's stages, by default the database's
+# own. An ECO on a final database adds BREAKDOWN_ECO_STAGES, pairs of label=database in the
+# order of its steps: the start's final database is then a column too, each ECO step follows,
+# and BREAKDOWN_OWN_LABEL names the ECO's final column.
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set stage_dir [env_or STAGES [env_or BREAKDOWN_STAGES [file dirname $database]]]
 set stages {3_2_placed 3_3_chains 4_1_cts 4_2_repair 5_1_grt 5_2_route 5_3_eco}
+set stage_files {}
+foreach stage $stages {
+  dict set stage_files $stage $stage_dir/$stage.odb
+}
+set eco_stages [env_or BREAKDOWN_ECO_STAGES ""]
+if {$eco_stages ne ""} {
+  lappend stages 6_final
+  dict set stage_files 6_final $stage_dir/6_final.odb
+  foreach pair $eco_stages {
+    if {![regexp {^([^=]+)=(.+)$} $pair -> label path] || $label in $stages} {
+      error "BREAKDOWN_ECO_STAGES: cannot read '$pair' as a new label=database"
+    }
+    lappend stages $label
+    dict set stage_files $label $path
+  }
+}
 
 # causes
 # Each step names its cells with a prefix of its own. The first matching pattern decides, and
@@ -67,12 +90,14 @@ set block [open_block $database]
 
 # stage of first appearance
 set own [file rootname [file tail $database]]
-if {$own in $stages} {
+if {$eco_stages ne ""} {
+  set own [env_or BREAKDOWN_OWN_LABEL eco_final]
+} elseif {$own in $stages} {
   set stages [lrange $stages 0 [lsearch $stages $own]-1]
 }
 set first {}
 foreach stage $stages {
-  foreach inst [[open_block $stage_dir/$stage.odb] getInsts] {
+  foreach inst [[open_block [dict get $stage_files $stage]] getInsts] {
     set name [$inst getName]
     if {![dict exists $first $name] && [counted [[$inst getMaster] getName]]} {
       dict set first $name $stage
@@ -80,6 +105,10 @@ foreach stage $stages {
   }
 }
 set columns [concat $stages [list $own]]
+set width 10
+foreach column $columns {
+  set width [expr {max($width, [string length $column] + 1)}]
+}
 
 # The delay cells of hold repair are followed through any later buffers to their loads, so a
 # cell is counted against the SRAM when its chain ends at a macro input.
@@ -148,27 +177,27 @@ foreach inst [$block getInsts] {
 set rows [concat [dict keys $causes] {ties "antenna diodes" other}]
 set line [format "%-18s" cause]
 foreach column $columns {
-  append line [format " %10s" $column]
+  append line [format " %${width}s" $column]
 }
-puts "$line [format %10s total]"
+puts "$line [format %${width}s total]"
 foreach cause $rows {
   set line [format "%-18s" $cause]
   set sum 0
   foreach column $columns {
     set count [expr {[dict exists $table "$cause,$column"] ? [dict get $table "$cause,$column"] : 0}]
-    append line [format " %10d" $count]
+    append line [format " %${width}d" $count]
     incr sum $count
   }
-  puts "$line [format %10d $sum]"
+  puts "$line [format %${width}d $sum]"
 }
 set line [format "%-18s" "hold to SRAM"]
 set sum 0
 foreach column $columns {
   set count [expr {[dict exists $sram_hold $column] ? [dict get $sram_hold $column] : 0}]
-  append line [format " %10d" $count]
+  append line [format " %${width}d" $count]
   incr sum $count
 }
-puts "$line [format %10d $sum]"
+puts "$line [format %${width}d $sum]"
 puts "hold to SRAM by pin: [lsort -stride 2 -index 0 $sram_pins]"
 puts "unplaced, not counted: $unplaced"
 

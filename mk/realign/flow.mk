@@ -2,6 +2,13 @@
 REALIGN_PLAN := $(FLOW_DIR)/realign_plan.json
 REALIGN_START_RESULTS := build/flow/results
 
+# The buffer breakdown (and the clock classes that source it) counts the start's stages from
+# release 1.1's folder, then release 1.1's final database and each step of the ECO.
+export BREAKDOWN_STAGES := $(REALIGN_START_RESULTS)
+export BREAKDOWN_ECO_STAGES := eco_netlist=$(RESULTS)/eco_1_netlist.odb eco_place=$(RESULTS)/eco_2_place.odb \
+	eco_repair=$(RESULTS)/eco_3_repair.odb eco_route=$(RESULTS)/5_2_route.odb eco_eco=$(RESULTS)/5_3_eco.odb
+export BREAKDOWN_OWN_LABEL := eco_final
+
 $(VERILOG_FILES): $(REALIGN_DESIGN)
 	test -f $@
 
