@@ -56,8 +56,8 @@ boundaries, and otherwise comes with its driving cell:
 ::
 
    registers without a name: 8 matched, 0 not
-   nets taken on values and checked again: 200, 0 differ
-   eco plan: 34 new registers, 16 changed registers, 495 cells brought in, 110 cells of the start freed
+   nets taken on values and checked again: 224, 0 differ
+   eco plan: 34 new registers, 16 changed registers, 417 cells brought in, 110 cells of the start freed
 
 The frozen goals were set from these numbers before the ECO that is judged
 here ran (the derivation stands beside them in

@@ -123,4 +123,4 @@ max = 1700
 # saved V1 is there
 [[fault]]
 patch = "tests/cases/realign_field_high/field_high.patch"
-fails = "bench:test=realign"
+fails = "bench:run/test=realign"
