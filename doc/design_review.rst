@@ -299,7 +299,8 @@ as committed with this table.
        own name, and make writes a design file for the patched copy, with the
        patched RTL and ``test=realign`` as the eighth run.
      - the ECO configuration's lock, design, bench, rtl, coverage, mutants
-       and faults checks in its sign-off run
+       and faults checks in its sign-off run (release run of release 1.2,
+       commit 0a34cfe: all passed)
    * - E3
      - A new core_clk flop spliced into the nearest chain could land in chain
        6 (pkt_clk) or 7 (reg_clk), which mixes clock domains in shift.

@@ -666,12 +666,13 @@ or known.
      - Release 1.1 decodes the V2 of an STS-1 that loses alignment in frame
        0 after its V1 bytes and aligns again at the J1 of frame 1 with the
        V1 from before the loss. Release 1.2 fixes it (see release 1.2
-       above); its release run has not run yet.
+       above).
    * - release 1.2 exceptions
-     - The ECO's ``[frozen]`` table names the removed cells and the two
-       resized buffers of the one route of release 1.1 that it ran on. An
-       ECO on another route may remove or resize other cells, which the
-       table would then have to name.
+     - The ECO's ``[frozen]`` table names the removed cells, the renamed
+       registers and the one resized buffer of the route of release 1.1
+       that it ran on, which every rebuild of release 1.1 so far has
+       repeated. An ECO on another route may remove or resize other cells,
+       which the table would then have to name.
    * - register read bound
      - One read in 16 cycles cannot be reached through the register port,
        whose handshake gives one in 35 core cycles. Reads at that rate run

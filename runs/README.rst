@@ -228,14 +228,23 @@ dash means the run did not reach that step.
      - 0
      - 675,940 um2 of cells, die 3,773,480 um2
    * - `Release 1.2 re-alignment ECO <release_1.2_eco.rst>`_ (commit 7091427)
-     - GDS of the ECO on release 1.1's layout; sign-off run not finished in the session (equiv and frozen passed)
+     - GDS of the ECO on release 1.1's layout; sign-off by groups (``--only``), every group passed once the fault named its bench item
      - +0.530 ns (flow report)
      - +1.957 ns (flow report)
      - 0
      - +0.024 ns (capture, flow report)
      - \-
      - 0 (router)
-     - 680,845 um2 of cells, die 3,773,480 um2
+     - 681,752 um2 of cells, die 3,773,480 um2
+   * - `Release 1.2 <release_1.2.rst>`_ (commit 0a34cfe)
+     - release 1.1 and the ECO from a clean checkout, whole sign-off of both configurations with ``--release``, SIGNOFF PASS in both, and ``make handoff``
+     - +0.530 ns
+     - +1.957 ns
+     - 0
+     - +0.024 ns (capture)
+     - \-
+     - 0
+     - 681,752 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
@@ -245,4 +254,5 @@ propagated clocks, and the TNS of the first is the sum of its three missing
 endpoints. pkt_clk slack in the sign-off rows is the flow's own report of the
 same database, since sign-off gives one worst slack over all clocks; in the
 release 1.0 and 1.1 rows it is the worst pkt_clk path of sign-off's own
-setup report at the slow corner.
+setup report at the slow corner, and in the release 1.2 rows the flow's
+report of the ECO's final layout.

@@ -5,10 +5,9 @@ Release 1.2 changes the decode of a V2 after a re-alignment (specification,
 first pointer after alignment) as an ECO on release 1.1's routed database.
 The figures below come from one build of commit 7091427 on this machine:
 ``make route gds`` for release 1.1, then ``make VARIANT=realign route gds``
-for the ECO, eight threads. The sign-off figures of the ECO come from the
-run of ``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` on the same
-build, given in its own section below. This is not a release run: no clean
-checkout of a release commit has run both configurations yet.
+for the ECO, eight threads. The section on sign-off below says which
+sign-off runs were made on the same build. This is not the release run,
+which is in ``runs/release_1.2.rst``.
 
 Release 1.1 rebuilt
 -------------------
@@ -254,40 +253,62 @@ copy that loads the flag at the J1 byte (``make realign-flag-bad``), first
 in its case of alignment completed at column 1 and again at the J1 move in
 frame 3.
 
-Sign-off run
-------------
+Sign-off
+--------
 
-``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` on this build had
-not ended when the record was written. The command's checks that had ended
-all passed:
+The ECO built in this record is the one that the release run of commit
+0a34cfe rebuilt from a clean checkout: that run's final DEF, netlist and
+parasitics of the ECO equal this build's line for line. Its sign-off,
+in release mode, and the project's own checks on it are in
+``runs/release_1.2.rst``. On this build, the parts of the sign-off were
+run one group at a time while the ECO was brought up:
+
+- ``make VARIANT=realign signoff SIGNOFF_ARGS=--record`` passed lock,
+  design, size, structure, antenna, placement, frozen, bench, grid,
+  crossings, routing, equiv, parasitics, electrical (28 of 28), slack (57 of
+  57) and corners before the session that ran it ended.
+- ``signoff run ... --only`` with the other groups passed power (64.297 mW),
+  IR drop, DRC, LVS, clocks, sdc, constrained, exceptions, coverage,
+  mutants (29 of 30 and 17 of 20) and gatesim (16 of 16). In that run the
+  faults check failed: the fault named the bench item ``test=realign``,
+  which the bench check calls ``run/test=realign``, so no item was seen to
+  go from pass to fail although the fault's run failed with 743 errors.
+  With the item's name the fault passes (``--only bench,faults``), and the
+  configuration names it so since commit 0a34cfe. goals read no figures
+  there, since frozen, bench and placement were not in that run.
+- The record rows of ``khamsin_vtx_realign`` in ``runs/signoff.csv`` come
+  from two ``--only ... --record`` runs on this build.
+- The buffer breakdown first stopped on this build (``cannot read
+  build/flow-realign/results/3_2_placed.odb``), since it took the stages of
+  the ECO's own flow folder. It now reads release 1.1's stages, then
+  release 1.1's final database and each ECO step as columns of their own:
 
 ::
 
-   PASS  frozen       7 of 7 items passed, 165 s
-   PASS  bench        14 of 14 items passed, 287 s
-   PASS  routing      6 of 6 items passed, 430 s
-   PASS  equiv        6 of 6 items passed, 451 s
+   cause                3_2_placed   3_3_chains      4_1_cts   4_2_repair      5_1_grt    5_2_route      5_3_eco      6_final  eco_netlist    eco_place   eco_repair    eco_route      eco_eco    eco_final        total
+   clock tree                    0            0         1599            0            0            0            0            0            0            0            0            0            0            0         1599
+   clock delay                   0            0          161            0            0            0            0            0            0            0            0            0            0            0          161
+   hold repair                   0            0            0          730           47            0            9            0            0            0            0            0            0            0          786
+   placement repair           3747            0            0            0            0            0            0            0            0            0            0            0            0            0         3747
+   electrical repair            43           19            0          132          135            0           89            0            0            0           67            0            8            0          493
+   setup repair                  1            0            0            0            5            0            0            0            0            0            0            0            0            0            6
+   port buffers                260           16            0            0            0            0            0            0            0            0            0            0            0            0          276
+   scan enable tree              0          799            0            0            0            0            0            0            0            0            0            0            0            0          799
+   ties                       4977            0            0            0            0            0            0            0           10            0            0            0            0            0         4987
+   antenna diodes                0            0            0            0          199           32           15            0            0            0            0            4            4            0          254
+   other                         0            0            0            0            0            0            0            0            0            0            0            0            0            0            0
+   hold to SRAM                  0            0            0          147            2            0            2            0            0            0            0            0            0            0          151
 
-with lock, design, size, structure, antenna, placement, grid, crossings,
-parasitics, electrical (28 of 28), slack (57 of 57) and corners.
-The equivalence check proves every register of the ECO's final netlist
-equal to the patched copy's synthesis. The project's clock report, clock
-paths, routed floorplan check, fast-domain clocking, gate enables,
-controller pulses, four-state reset and scan flush passed on the ECO's
-layout, with their bad cases failing. The buffer breakdown stopped (``cannot
-read build/flow-realign/results/3_2_placed.odb``): it attributes buffers to
-the stages of its own flow folder, which the ECO lacks.
+The ECO added the 10 ties at its netlist step, 67 buffers at its repair
+step, 8 buffers for electrical limits in release 1.1's ECO stage, and 8
+antenna diodes; it brought in no buffer of the synthesized logic, and it
+added no clock buffer or hold buffer. The stray buffer still fails the
+breakdown with status 1.
 
-Not run or open
----------------
+Open
+----
 
-- The rest of the sign-off run (power, IR drop, DRC, LVS, clocks, sdc,
-  constrained, exceptions, coverage, mutants, gatesim, faults, goals,
-  record) and the hand-off views of the ECO.
-- The buffer breakdown on the ECO's layout.
-
-- The release run of release 1.2 (both configurations from a clean checkout
-  with ``--release``) has not run.
-- The ECO was run on one route of release 1.1. It finds every object by
-  query, but the ``[frozen]`` exceptions name the removed cells and the two
-  resized buffers of this route, so another route may need other names.
+- The ECO was run on one route of release 1.1, which every rebuild so far
+  has repeated. It finds every object by query, but the ``[frozen]``
+  exceptions name the removed cells and the one resized buffer of this
+  route, so another route may need other names.

@@ -12,95 +12,131 @@ own clock. The block is one flat level, `khamsin_vtx`, in IHP SG13G2 at
 120 MHz, with ten two-port SRAMs, three functional clocks and the modes
 func, shift and capture.
 
-![Routed layout of release 1.1, the release run of commit 0d7b597](runs/release_1.1.png)
+![Release 1.2: the re-alignment ECO on release 1.1's layout, its 461 cells marked (release run of commit 0a34cfe)](runs/release_1.2_eco.png)
 
-![Release 1.2's re-alignment ECO on release 1.1's layout, its 461 cells marked (build of commit 7091427)](runs/release_1.2_eco.png)
+![Routed layout of release 1.1, the release run of commit 0d7b597](runs/release_1.1.png)
 
 ## Targets and results
 
-Release 1.1 is commit 0d7b597: the clock-gated design, with a power goal of
-at most 75.0 mW on the workload. Its figures come from its release run:
-`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a fresh clone
-with the lock in place, from synthesis through the ECO stage to GDS at the
-pinned eight threads, the whole `signoff run` in release mode with an empty
-pending list, and beside it the project's own checks, simulations and
-hand-off views (`runs/release_1.1.rst`). Release 1.0, commit 3f386fb, stays
-named with the figures of its release run (`runs/release_1.0.rst`); it is
-rebuilt by `git checkout 3f386fb` and `make signoff`. The
-continuous-integration figures are those of the last runs whose time is on
-record.
+Release 1.2 is commit 0a34cfe: release 1.1's routed layout with the
+re-alignment fix (specification, first pointer after alignment) brought in
+as an ECO, signed off in a configuration of its own
+(`signoff/khamsin_vtx_realign.toml`). Its figures come from its release
+run: `make signoff SIGNOFF_ARGS=--release` and `make handoff` on a fresh
+clone with the lock in place, which builds release 1.1 from synthesis to
+GDS and signs it off, then builds the ECO on release 1.1's final database
+and signs that off, each with the project's own checks, simulations and
+hand-off views beside it (`runs/release_1.2.rst`; how the ECO is built:
+`runs/release_1.2_eco.rst`).
 
-Release 1.2 is under way: the re-alignment fix as an ECO on release 1.1's
-routed database, with a sign-off configuration of its own
-(`signoff/khamsin_vtx_realign.toml`). Its column gives the sign-off run of
-the ECO built from commit 7091427 (`make VARIANT=realign signoff
-SIGNOFF_ARGS=--record` after `make route gds` of release 1.1, on one build
-folder), which is not a release run (`runs/release_1.2_eco.rst`).
+Release 1.1 is commit 0d7b597, the clock-gated design with a power goal of
+at most 75.0 mW on the workload (`runs/release_1.1.rst`), and release 1.0
+is commit 3f386fb (`runs/release_1.0.rst`); each stays named with the
+figures of its own release run. Every `make signoff` of release 1.2
+rebuilds release 1.1's layout and sign-off, since it is the ECO's start,
+and `make handoff HANDOFF_RESULTS=build/flow/results` gives release 1.1's
+hand-off views; `git checkout 0d7b597` or `git checkout 3f386fb` and `make
+signoff` rebuild either release alone. The continuous-integration figures
+are those of the last runs whose time is on record.
 
-| Target (specification) | Required | Release 1.2 ECO (sign-off run of 7091427, not a release run) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
+| Target (specification) | Required | Release 1.2 (release run of 0a34cfe, ECO configuration) | Release 1.1 (release run of 0d7b597) | Release 1.0 (release run of 3f386fb) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not finished in this session: the checks that ended passed (lock, design, size, structure, antenna, placement, frozen, bench, grid, crossings, routing, parasitics, electrical, slack, corners, equiv); the release run has not run | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
-| Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | see the status section | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
-| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture (flow report of the ECO's final layout); shift +6.98 ns on the clock paths, +1.20 ns on the reset pins' maximum delay | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
-| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.957 ns (flow report) | +1.880 ns | +1.929 ns |
-| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.040 ns (func), +0.040 ns (shift), +0.024 ns (capture); slow corner +0.112 ns (flow report) | fast corner +0.040 ns (func), +0.024 ns (shift), +0.025 ns (capture); slow corner +0.111 ns | fast +0.032, +0.029, +0.022 ns; slow +0.034 ns |
-| Clock gate enables, slow corner | slack >= 0 (0.3 ns at placement) | gate enable check passes on the ECO's layout in every mode | +2.283 ns on the routed layout, every mode (127 gates timed) | no target then (22 gates) |
-| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc of the ECO's run: see the status section | constrained and sdc checks pass | pass |
-| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.854 ns latest, pkt 2.158 ns latest (clock report, func and capture) | core 2.855 ns latest, pkt 2.165 ns latest (clock report, slow corner, func and capture) | core 2.971 ns, pkt 1.990 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 32 checks passed (lock, frozen, faults, goals and record among them), nothing pending; release 1.1's configuration in the same run: SIGNOFF PASS, 29 checks passed, its lock check N/A (status section) | SIGNOFF PASS in release mode, 30 checks passed (lock and record among them), nothing pending | SIGNOFF PASS in release mode, 29 checks passed, nothing pending |
+| Power on the workload, typical corner | at most 75.0 mW (goal of release 1.1) | 64.297 mW (clock tree 22.75 mW, SRAMs 15.54 mW) | 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW) | 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then |
+| core_clk setup, slow corner, OCV 5%, uncertainty 250 ps | 8.333 ns, slack >= 0 | +0.530 ns in func and capture; shift +6.98 ns on the clock paths, +1.20 ns on the reset pins' maximum delay | +0.530 ns in func and capture; shift +6.64 ns on the clock paths, +1.39 ns on the reset pins' maximum delay | +0.550 ns; shift +6.64 ns and +3.10 ns |
+| pkt_clk setup, slow corner, uncertainty 240 ps | 8.0 ns, slack >= 0 | +1.957 ns | +1.880 ns | +1.929 ns |
+| Hold, uncertainty 50 ps | slack >= 0 | fast corner +0.040 ns (func), +0.040 ns (shift), +0.024 ns (capture); slow corner +0.112 ns | fast corner +0.040 ns (func), +0.024 ns (shift), +0.025 ns (capture); slow corner +0.111 ns | fast +0.032, +0.029, +0.022 ns; slow +0.034 ns |
+| Clock gate enables, slow corner | slack >= 0 (0.3 ns at placement) | +1.854 ns on the routed layout, func and capture (127 gates timed); shift +33.521 ns | +2.283 ns on the routed layout, every mode (127 gates timed) | no target then (22 gates) |
+| Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register 10/11 ns, scan 16 ns) | met | constrained and sdc checks pass | constrained and sdc checks pass | pass |
+| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | core 2.854 ns latest, pkt 2.158 ns latest (clock report, slow corner, func and capture) | core 2.855 ns latest, pkt 2.165 ns latest (clock report, slow corner, func and capture) | core 2.971 ns, pkt 1.990 ns |
 | Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | core 0.479 ns, pkt 0.111 ns | core 0.479 ns, pkt 0.114 ns | core 0.470 ns, pkt 0.138 ns |
-| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin 0.077 to 0.201 ns ahead of its earliest capture flop | every pin 0.088 to 0.201 ns ahead of its earliest capture flop, every mode | worst -0.000 ns |
+| SRAM clock pins no later than their capture flops (review finding R12) | none after | every pin 0.077 to 0.201 ns ahead of its earliest capture flop, every mode | every pin 0.088 to 0.201 ns ahead of its earliest capture flop, every mode | worst -0.000 ns |
 | Add byte after its add_en | within 7 cycles | 4 cycles (bench assertion, every run of the patched bench) | exactly 4 cycles (bench assertion, every run) | 4 cycles |
 | Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 648 | 648 |
-| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die unchanged (2371.20 x 1591.38 um), core utilization 55.9% routed; ports, pins, pin order and outline frozen | die 2371.20 x 1591.38 um (3,773,480 um2), core utilization 55.8% routed | die 2376.48 x 1595.16 um (3,790,866 um2), 55.7% |
-| Pin edges, macro orientation, layers | as specified | floorplan check passes on the ECO's layout | floorplan check passes on the placed and the routed design | passes |
-| DRC, LVS, antennas | clean | antenna passes; DRC and LVS of the ECO's run: see the status section | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | the same |
-| Slew, capacitance and fanout limits | met | electrical 28 of 28 (sign-off run of 7091427) | electrical 28 of 28 | 28 of 28 |
-| Static IR drop | 3% per rail | see the status section | 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the TopMetal1 pins | 0.172% (2.06 mV) |
-| Coverage of the RTL | 90% lines and branches | see the status section | 98.25% and 98.08% | 98.0% and 97.7% |
-| Mutants caught | 26 of 30, 14 of 20 in control | see the status section | 29 of 30, 18 of 20; survivors 1, 99 and 100 | 29 of 30, 19 of 20; survivors 2 and 98 |
-| Size | about 30,000 cells as placed | 23,964 synthesized from the patched copy (21,898 logic), 35,580 placed and routed (flow report) | 23,775 synthesized (21,745 logic), 35,132 placed and routed (power report, fill cells left out) | 25,357 synthesized (23,052 logic), 36,522 placed |
-| Clock controllers with routed delays | two pulses per trigger, no runt | see the status section | passes at the slow and fast corners, with its three bad cases failing | passes |
-| Hand-off views | built and checked | see the status section | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 4.3 ps | pass (35 ps allowed then) |
-| Continuous integration | 20 minutes | 1,008 s, 11 of 11 passed (`.ci/run` on a fresh clone of aab7347, beside a sign-off run) | 974 s, 9 of 9 passed (`.ci/run` on a fresh clone of 0eae8d3, whose tests equal those of 0d7b597) | 787 s (CI of e6cb51b) |
-| Bench runs | 40 s | eight runs with `test=realign` (about 15 s); total in the status section | 107 s for the seven runs (missed; the bench is locked) | 76 s (missed) |
+| Outline: die area within 2% of the frozen floorplan | 3,712,000 to 3,864,000 um2 | die unchanged (2371.20 x 1591.38 um, 3,773,480 um2); ports, pins, pin order, outline, placement and clock tree frozen against release 1.1 (frozen check) | die 2371.20 x 1591.38 um (3,773,480 um2), core utilization 55.8% routed | die 2376.48 x 1595.16 um (3,790,866 um2), 55.7% |
+| Pin edges, macro orientation, layers | as specified | floorplan check passes on the routed layout | floorplan check passes on the placed and the routed design | passes |
+| DRC, LVS, antennas | clean | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | 0 DRC markers (density rules and the kit's extra rules not run), LVS clean, antenna check passes | the same |
+| Slew, capacitance and fanout limits | met | electrical 28 of 28 | electrical 28 of 28 | 28 of 28 |
+| Static IR drop | 3% per rail | 0.13% (1.58 mV), static, supplies ideal at the TopMetal1 pins | 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the TopMetal1 pins | 0.172% (2.06 mV) |
+| Coverage of the RTL | 90% lines and branches | 98.27% and 98.09% (patched RTL, patched bench) | 98.25% and 98.08% | 98.0% and 97.7% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 on the patched RTL; survivors 2, 99, 100 and 102 | 29 of 30, 18 of 20; survivors 1, 99 and 100 | 29 of 30, 19 of 20; survivors 2 and 98 |
+| Size | about 30,000 cells as placed | 23,964 synthesized from the patched copy (21,898 logic), 35,580 placed and routed (flow report); ECO: 417 cells and 34 flip-flops brought in, 86 removed | 23,775 synthesized (21,745 logic), 35,132 placed and routed (power report, fill cells left out) | 25,357 synthesized (23,052 logic), 36,522 placed |
+| Clock controllers with routed delays | two pulses per trigger, no runt | passes at the slow and fast corners, with its bad cases failing | passes at the slow and fast corners, with its three bad cases failing | passes |
+| Hand-off views | built and checked | every view built from the ECO's database; abstract check and timing model comparison pass in nine corners and modes, largest output difference 4.3 ps | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 4.3 ps | pass (35 ps allowed then) |
+| Continuous integration | 20 minutes | 1,174 s, 11 of 11 passed (`.ci/run` on a fresh clone of 0a34cfe, beside the end of the release run) | 974 s, 9 of 9 passed (`.ci/run` on a fresh clone of 0eae8d3, whose tests equal those of 0d7b597) | 787 s (CI of e6cb51b) |
+| Bench runs | 40 s | 136 s for the eight runs of the patched bench (missed; the bench is locked) | 107 s for the seven runs (missed; the bench is locked) | 76 s (missed) |
 
 ## Status
 
-Release 1.2 is under way and not declared. Its RTL change is a patch
-(`eco/realign.patch`) on a copy of the sources; release 1.1's `rtl/`, `tb/`,
-`constraints/`, `flow/` and `signoff/khamsin_vtx.toml` are unchanged, and make
-still rebuilds release 1.1 from them. The ECO is built and closes timing on
-release 1.1's layout (`runs/release_1.2_eco.rst`).
+Release 1.2 is declared at commit 0a34cfe, and the design is signed off at
+it. Its release run from a clean checkout with the lock in place gave
+SIGNOFF PASS in release mode with nothing pending in both configurations:
+`khamsin_vtx_realign`, the ECO, with 32 checks passed (the lock; frozen,
+with 544 cells added, 94 removed, 1 resized and moved and 1,129 nets
+rerouted, within the goals; the fault that ties the receiver's field high,
+which fails `test=realign`; the goals and the record among them), and
+`khamsin_vtx`, release 1.1 rebuilt as the ECO's start, with 29 checks
+passed and its record on all 17 figures. Release 1.1's lock check read N/A
+in that run (`there is no ../shared/lock, so nothing was compared`),
+because the clone stood in a folder beside which the command found no
+locked copy; the ECO configuration's lock check, which compares the same
+six locked files, passed in the release run once the copy was put beside
+the clone, and release 1.1's configuration passed its lock check in a run
+of its own on the same clone. Every own script passed on both layouts,
+with its bad cases failing for their own reasons: the clock report in all
+three modes, clock paths, the floorplan check of the routed layout,
+fast-domain clocking, the buffer breakdown, gate enables, SRAM read hold,
+controller pulses with unit and with routed delays, four-state reset, the
+scan flush through all eight chains (with the ECO's new flip-flops), the
+power table, the patched copy's unit benches with the flag's bad copy, and
+the hand-off views of both releases with the abstract check and the timing
+model comparison in nine corners and modes. `make handoff` then found
+release 1.2's views built from the ECO's database and exited 0.
 
-The sign-off run of the ECO built from commit 7091427 (`make VARIANT=realign
-signoff SIGNOFF_ARGS=--record`, on a build folder that
-already held release 1.1's rebuilt layout) had not ended when this was
-written. Of the command's checks, these had passed: lock, design, size,
-structure, antenna, placement, frozen (figures within their goals: 544
-cells added, 94 removed, 1 resized and moved, 1,129 nets rerouted), bench
-(eight runs), grid, crossings, routing, parasitics, electrical (28 of 28),
-slack (57 of 57, every mode and corner), corners and equiv, which proves the
-ECO's netlist equal to the patched copy's synthesis register by register. Of the
-project's own scripts on the ECO's layout, these passed: the clock report in
-all three modes (core_clk 2.854 ns latest and 0.479 ns skew, pkt_clk 2.158
-ns and 0.111 ns, every SRAM clock pin 0.077 to 0.201 ns ahead of its capture
-flops), clock paths, the floorplan check of the routed layout, fast-domain
-clocking, gate enables in every mode, controller pulses, four-state reset
-and the scan flush through all eight chains with the new flip-flops, with
-their bad cases failing as they must. The buffer breakdown could not run
-on the ECO: it reads the placement stages of its own flow folder, which the
-ECO does not have. Power, IR drop, DRC, LVS, clocks, sdc, constrained,
-exceptions, coverage, mutants, gatesim, faults, goals, the record and the
-hand-off views of the ECO had not finished and are open.
+The first `make signoff` of that run was given `--release --record`, which
+the command refuses; `make signoff SIGNOFF_ARGS=--release` was called again
+in the same clone, where every flow stage, built there from the empty build
+folder, was up to date, and exited 0 after 146 minutes. Release 1.1's route
+repeated a fourth time and the ECO repeated the build on which it was made,
+line for line in the final DEF, netlist and parasitics
+(`runs/release_1.2.rst`).
 
-Open for release 1.2:
+What release 1.2 changed:
 
-- The full sign-off run of the ECO configuration, its record row in
-  `runs/signoff.csv`, and the release run of both configurations from a
-  clean checkout with `--release`.
-- The buffer breakdown on the ECO's layout (above).
-- The per-run times of the gate-level runs of release 1.1's release run
-  were not read; the ECO configuration adds an eighth run of about 15 s.
+- The function, and nothing of the interface: a V2 is decoded only when its
+  STS-1 has been aligned without a break since the first V1 byte of the
+  frame 0 before it (specification, first pointer after alignment). Release
+  1.1 decoded the V2 of an STS-1 that loses alignment in frame 0 after its
+  V1 bytes and aligns again at the J1 of frame 1 with the V1 from before the
+  loss. The patched testbench's run `test=realign` fails on release 1.1's
+  RTL (743 errors) and passes on release 1.2's; the configuration's fault,
+  the receiver's field tied high, fails it in the release run.
+- The RTL change is a patch (`eco/realign.patch`) on a copy of the sources,
+  so release 1.1's `rtl/`, `tb/`, `constraints/`, `flow/` and
+  `signoff/khamsin_vtx.toml` are unchanged and make still rebuilds release
+  1.1 from them. The patch adds the per-STS-1 flag `v1_frame_aligned_q` in
+  each receiver and carries it to the interpreter's decode, where it joins
+  the no-V1 condition from the flip-flop `decode_v1_aligned_q`.
+- The ECO (`scripts/eco_diff.py`, `eco/realign.tcl`) brought 417 cells and
+  34 flip-flops into release 1.1's final database, removed 86 dead cells,
+  spliced the flip-flops into core_clk chains 0 to 5 on existing leaves of
+  their own stage clocks, repaired and rerouted only the nets that it made
+  or touched (825), and then ran release 1.1's ECO and final stages. The
+  frozen check against release 1.1's database counted 544 cells added, 94
+  removed, 1 resized and moved and 1,129 nets rerouted, within the goals
+  set from the synthesized difference of the final plan before its ECO ran
+  (677, 110, 10, 10 and 1,700). No spare cells were placed in release 1.1, so this is
+  not a metal-only change (`doc/integration.rst`).
+- Before and after, on the same layout: setup +0.530 ns in both, hold
+  +0.024 ns in both, power 64.297 mW against 64.011 mW, 35,580 placed cells
+  against 35,132, chain lengths 906/893/902/889/889/890/146/91 against
+  889 (five chains)/890/146/91; the worst path through the new cells has
+  1.559 ns of setup slack.
+
+What is open for release 1.2: nothing of the specification's targets. The
+bench's run time (136 s for the eight runs against the 40 s aimed at) and
+the known weaknesses below stay listed, the slowest gate-level run among
+them.
 
 Release 1.1 is declared at commit 0d7b597, and the design is signed off at
 it, power goal included. Its release run from a clean checkout with the
@@ -162,14 +198,19 @@ Known weaknesses (figures from the runs they name):
   of setup, and the run of commit 0ee3e88 at +0.460 ns. Six clean-checkout
   runs of one global route on the machine of the earlier runs ended in four
   different routes (`runs/release_run_e6cb51b.rst`). The release run of
-  release 1.1 repeated its record run exactly; why was not examined, and
+  release 1.1 repeated its record run exactly, and release 1.1's route in
+  the release run of release 1.2 repeated it a fourth time (final DEF,
+  netlist and parasitics equal line for line); why was not examined, and
   the spread of release 1.1 over detailed routes is not measured. Its
   record (+0.530 ns, 0.167 ns allowed either way: +0.363 to +0.697 ns)
   would hold release 1.0's spread of +0.46 to +0.55 ns 0.10 to 0.19 ns from
   its lower bound, if the gated design spreads as much. The ECO stage's
   setup rounds on the extraction have run only in a trial.
-- Three mutants survive in the draw of release 1.1. An abandoned register
-  access (`u_regfile.abandoned_q`, survivor 1; survivor 2 of release 1.0)
+- Three mutants survive in the draw of release 1.1, and the same three with
+  a fourth in the draw of release 1.2's patched RTL (survivors 2, 99, 100
+  and 102 there; the fourth is the flag loaded at column 7, below). An
+  abandoned register access (`u_regfile.abandoned_q`, survivor 1 of release
+  1.1, survivor 2 of release 1.0 and of release 1.2)
   is equivalent at every port: a reg reset clears the request level, which
   cannot rise again for 140 ns, while a started access ends within 108 ns.
   The argument stands in the specification's register port section.
@@ -204,14 +245,17 @@ Known weaknesses (figures from the runs they name):
   shows on a V2, since every return to alignment reloads it, and a mutant
   that loads the flag at column 7 instead of column 1 cannot be told apart
   at the ports (argument in the specification).
-- The ECO's plan (`scripts/eco_diff.py`) takes nets of release 1.1 that
-  equal a net of the ECO netlist on random words, checked again on other
-  words. That is a simulation, not a proof; the sign-off equivalence check
-  is the proof. A first plan took two nets that differ on one word in
-  16,384 for equal, and its netlist failed the workload at gate level.
-- The ECO's `[frozen]` table names the removed cells and two resized buffers
-  of the one route of release 1.1 it ran on; another route may need other
-  names. Its repair adds 54 buffers on touched nets that the timer counts
+- The ECO's plan (`scripts/eco_diff.py`) finds the changed registers by
+  simulating both synthesized netlists on random words, and takes a net of
+  release 1.1 only where it has the same structure of cells down to the
+  boundaries. The search is a simulation, not a proof; the sign-off
+  equivalence check is the proof, and it passed on the ECO's netlist. Two
+  earlier plans that took nets on equal values alone failed that check
+  (`runs/release_1.2_eco.rst`).
+- The ECO's `[frozen]` table names the removed cells, the renamed
+  registers and the one resized buffer of the route of release 1.1 that it
+  ran on, which the release run repeated; another route may need other
+  names. Its repair adds 67 buffers on touched nets that the timer counts
   over the fanout limit of 8 because of antenna diodes.
 - The specified bound of one register read in 16 cycles cannot be reached
   through the register port, whose handshake gives one read in 35 core cycles
@@ -220,7 +264,9 @@ Known weaknesses (figures from the runs they name):
   flag. The lowest queue level, 6 of 8, was read with a probe in a copy of the
   bench, since the bench does not look inside the design.
 - The seven bench runs take 107 s together in the release run of release
-  1.1 (76 s in that of release 1.0), over the 40 s aimed at. About 60% of it
+  1.1 (76 s in that of release 1.0), over the 40 s aimed at; in the release
+  run of release 1.2 they took 128 s, and the patched bench's
+  eight runs 136 s. About 60% of it
   is bring-up, since three equal pointers must be accepted before a slot is
   in service, and the kit's clock gate model slows the gated design's
   simulation. The bench is locked for release 1.1.
@@ -228,8 +274,13 @@ Known weaknesses (figures from the runs they name):
   time each in the record run of commit 0eae8d3 (380 s in release 1.0),
   against the command's limit of 20 minutes. In a record run beside two
   other flows one run went past the limit (`runs/gating_closure.rst`). The
-  release run passed all 14 with no other flow running; its per-run times
-  were not read.
+  per-run times of release 1.1's release run were not read. In the release
+  run of release 1.2, the slowest run of the final netlist took 904 s
+  (`test=pointer_events`) in release 1.1's configuration and 972 s in
+  the ECO's, whose added run `test=realign` took at most 360 s
+  (`runs/release_1.2.rst`). The slowest run keeps about a quarter of the
+  limit; the configurations set no `patience`, since no run came within
+  that margin, and no run was shortened.
 - `scan_en` is held constant by case analysis in every mode, so static timing
   covers none of its edges. The controller simulation with routed delays
   covers the handover, and the interface requires a change no later than
@@ -288,7 +339,7 @@ still does not repeat exactly from run to run (see the known weaknesses).
 |---|---|
 | `make test` | the test command: unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and placement, then `signoff run --early` on the placed database and the floorplan check with its bad cases; for release 1.2 the patched copy's lock, design and bench checks and its unit benches |
 | `make place` | synthesis through detailed placement, with timing reports in every mode |
-| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases (98 min 48 s in the release run of release 1.1, alone on the machine; not in CI), for release 1.1 and then for release 1.2's ECO; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own after it |
+| `make signoff` | from a clean checkout to GDS, with the ECO stage on the routed database, then the whole `signoff run` and, beside it, the project's own checks, netlist and controller simulations and the hand-off views, each with its bad cases, for release 1.1 and then for release 1.2's ECO (in release 1.2's release run: 43 min to release 1.1's GDS, then 146 min for release 1.1's sign-off, the ECO and its sign-off; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` needs a run of its own, since the command refuses it beside `--record` |
 | `make handoff` | release 1.2's hand-off views in `build/handoff-flow-realign/` from the ECO's final database, with the abstract check and the timing model comparison; `HANDOFF_RESULTS=build/flow/results` builds release 1.1's into `build/handoff-flow/` |
 | `make VARIANT=realign route gds` | release 1.2's ECO: the patched copy synthesized, `scripts/eco_diff.py`, `eco/realign.tcl` on release 1.1's final database, then release 1.1's ECO and final stages, in `build/flow-realign/` |
 | `make VARIANT=realign signoff` | the ECO's sign-off run and own checks (plain `make signoff` runs it after release 1.1's) |
