@@ -28,8 +28,9 @@ How the run went, with what differs from one plain invocation:
   that it judged was built in this clone from the empty folder; nothing
   came from another build folder.
 - The clone stood in a cache folder, beside which there was no locked copy
-  for the command to compare, so release 1.1's lock check read N/A (``there
-  is no ../shared/lock, so nothing was compared``). The locked copy was put
+  for the command to compare, so release 1.1's lock check read N/A (the
+  command said that it found no locked copy and compared nothing). The
+  locked copy was put
   beside the clone before the ECO's sign-off began, and the ECO
   configuration's lock check, which compares all six locked files, passed
   in the release run. Release 1.1's configuration was then compared alone
@@ -60,7 +61,7 @@ Release 1.1's sign-off, in the order its checks ended:
 
    signoff 1.6d: khamsin_vtx (block, ihp-sg13g2); logs in /var/cache/khamsin_rel12_build/signoff/khamsin_vtx.flow
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone: the command compared nothing; line shortened here)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 6 s

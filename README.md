@@ -77,7 +77,7 @@ rerouted, within the goals; the fault that ties the receiver's field high,
 which fails `test=realign`; the goals and the record among them), and
 `khamsin_vtx`, release 1.1 rebuilt as the ECO's start, with 29 checks
 passed and its record on all 17 figures. Release 1.1's lock check read N/A
-in that run (`there is no ../shared/lock, so nothing was compared`),
+in that run (the command found no locked copy to compare against),
 because the clone stood in a folder beside which the command found no
 locked copy; the ECO configuration's lock check, which compares the same
 six locked files, passed in the release run once the copy was put beside
