@@ -12,14 +12,6 @@ override THREADS := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 
-# The re-alignment ECO synthesizes the patched copy of the sources, and its routed database
-# comes from the ECO script on release 1.1's final layout (mk/realign.mk).
-# The ECO has no placement of its own, so the bad case of the gate enable check at placement
-# takes release 1.1's.
-ifeq ($(VARIANT),realign)
-VERILOG_FILES := $(addprefix $(PROJECT_DIR)/build/realign/src/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-GATING_BAD_RESULTS := build/flow/results
-endif
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 export TECH_LEF SC_LEF SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR
@@ -107,9 +99,7 @@ $(eval $(call stage,3_3_chains,chains))
 $(eval $(call stage,4_1_cts,clock_tree))
 $(eval $(call stage,4_2_repair,repair))
 $(eval $(call stage,5_1_grt,global_route))
-ifneq ($(VARIANT),realign)
 $(eval $(call stage,5_2_route,route))
-endif
 $(eval $(call stage,6_final,final))
 
 # ECO on the routed database
@@ -216,17 +206,16 @@ check-routed-bad: $(FINAL)
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
 own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad \
-	interp-collision-bad gate-enables-bad gating-bad
+	interp-collision-bad gate-enables-bad gating-bad rx-flag-bad
 
 # sign-off
 # The whole run of the command, then the project's own checks, netlist simulations and the
-# hand-off views with their bad cases, all on the final layout. The project's part runs beside
-# the command, one target at a time so that no two makes judge the stamps at once. Every part
-# runs, and the target fails afterwards if any part failed. The command writes to a folder of
-# its own, so that the short runs of continuous integration can go on beside it.
-# The ECO of release 1.2 (VARIANT=realign) has a configuration of its own, and make signoff
-# without a variant runs it after release 1.1's, on the same checkout.
-SIGNOFF_CONFIG := signoff/khamsin_vtx$(if $(filter realign,$(VARIANT)),_realign).toml
+# hand-off views with their bad cases, all on the final layout, and the unit benches. The
+# project's part runs beside the command, one target at a time so that no two makes judge the
+# stamps at once. Every part runs, and the target fails afterwards if any part failed. The
+# command writes to a folder of its own, so that the short runs of continuous integration can
+# go on beside it.
+SIGNOFF_CONFIG := signoff/khamsin_vtx.toml
 SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).$(notdir $(FLOW_DIR))
 SIGNOFF_ARGS ?=
 signoff: route gds
@@ -241,9 +230,8 @@ signoff: route gds
 	$(MAKE) --no-print-directory -k handoff handoff-bad HANDOFF_RESULTS=$(RESULTS) || status=1; \
 	wait $$command || status=1; \
 	$(MAKE) --no-print-directory -k power-table power-table-bad || status=1; \
-	$(if $(filter realign,$(VARIANT)),$(MAKE) --no-print-directory -k realign-checks || status=1;) \
+	$(MAKE) --no-print-directory -k unit-benches || status=1; \
 	cat $(FLOW_DIR)/logs/signoff.log; \
-	$(if $(VARIANT),,$(MAKE) --no-print-directory VARIANT=realign signoff || status=1;) \
 	exit $$status
 
 # picture of the routed layout

@@ -81,7 +81,8 @@
       "+test=size_change",
       "+test=bursts",
       "+test=registers",
-      "+test=first_pointer"
+      "+test=first_pointer",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",

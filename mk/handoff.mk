@@ -2,11 +2,6 @@
 # Each openroad session here runs on one thread, and make -j3 runs three of them side by side.
 # HANDOFF_RESULTS names another flow's results, which are then read as they are and never
 # rebuilt, since the stamp rules of FLOW_DIR write into the folder that they check.
-# Without a variant the views are release 1.2's, from the database of the re-alignment ECO, and
-# HANDOFF_RESULTS=build/flow/results gives release 1.1's.
-ifeq ($(VARIANT),)
-HANDOFF_RESULTS ?= build/flow-realign/results
-endif
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_DIR ?= build/handoff-$(notdir $(patsubst %/results,%,$(HANDOFF_RESULTS)))
 HANDOFF_DATABASE := $(HANDOFF_RESULTS)/6_final.odb

@@ -207,6 +207,7 @@ module khamsin_vtx #(
   logic rx_a_size;
   logic rx_a_present;
   logic [7:0] rx_a_data;
+  logic rx_a_v1_aligned;
 
   vtx_rx #(
     .VT_GROUPS(VT_GROUPS)
@@ -230,6 +231,7 @@ module khamsin_vtx #(
     .out_size(rx_a_size),
     .out_present(rx_a_present),
     .out_data(rx_a_data),
+    .out_v1_aligned(rx_a_v1_aligned),
     .align_event(align_event_a)
   );
 
@@ -275,6 +277,7 @@ module khamsin_vtx #(
     .in_size(rx_a_size),
     .in_present(rx_a_present),
     .in_data(rx_a_data),
+    .in_v1_aligned(rx_a_v1_aligned),
     .ctx_rd_en(ctx_a_rd_en),
     .ctx_rd_addr(ctx_a_rd_addr),
     .ctx_rd_data(ctx_a_rd_data),
@@ -353,6 +356,7 @@ module khamsin_vtx #(
   logic rx_b_size;
   logic rx_b_present;
   logic [7:0] rx_b_data;
+  logic rx_b_v1_aligned;
 
   vtx_rx #(
     .VT_GROUPS(VT_GROUPS)
@@ -376,6 +380,7 @@ module khamsin_vtx #(
     .out_size(rx_b_size),
     .out_present(rx_b_present),
     .out_data(rx_b_data),
+    .out_v1_aligned(rx_b_v1_aligned),
     .align_event(align_event_b)
   );
 
@@ -421,6 +426,7 @@ module khamsin_vtx #(
     .in_size(rx_b_size),
     .in_present(rx_b_present),
     .in_data(rx_b_data),
+    .in_v1_aligned(rx_b_v1_aligned),
     .ctx_rd_en(ctx_b_rd_en),
     .ctx_rd_addr(ctx_b_rd_addr),
     .ctx_rd_data(ctx_b_rd_data),

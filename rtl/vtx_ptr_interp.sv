@@ -17,6 +17,7 @@ module vtx_ptr_interp
   input  logic        in_size,
   input  logic        in_present,
   input  logic [7:0]  in_data,
+  input  logic        in_v1_aligned,
   output logic        ctx_rd_en,
   output logic [8:0]  ctx_rd_addr,
   input  logic [31:0] ctx_rd_data,
@@ -81,6 +82,7 @@ module vtx_ptr_interp
   logic       fetch_size_q;
   logic       fetch_present_q;
   logic [7:0] fetch_data_q;
+  logic       fetch_v1_aligned_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,6 +112,7 @@ module vtx_ptr_interp
     fetch_size_q <= in_size;
     fetch_present_q <= in_present;
     fetch_data_q <= in_data;
+    fetch_v1_aligned_q <= in_v1_aligned;
   end
 
   // a byte close behind a re-initialization of its own tributary takes the initial word and
@@ -140,6 +143,7 @@ module vtx_ptr_interp
   logic [7:0] wait_data_q;
   logic [7:0] wait_offset_q;
   logic       wait_v1_q;
+  logic       wait_v1_aligned_q;
   logic       wait_v2_q;
   logic       wait_v3_q;
   logic       wait_v4_q;
@@ -173,6 +177,7 @@ module vtx_ptr_interp
     wait_data_q <= fetch_data_q;
     wait_offset_q <= spe_offset(fetch_phase_q, fetch_index_q, fetch_size_q);
     wait_v1_q <= fetch_vbyte_q && fetch_phase_q == 2'd0;
+    wait_v1_aligned_q <= fetch_v1_aligned_q;
     wait_v2_q <= fetch_vbyte_q && fetch_phase_q == 2'd1;
     wait_v3_q <= fetch_vbyte_q && fetch_phase_q == 2'd2;
     wait_v4_q <= fetch_vbyte_q && fetch_phase_q == 2'd3;
@@ -187,6 +192,7 @@ module vtx_ptr_interp
   logic [7:0] decode_data_q;
   logic [7:0] decode_offset_q;
   logic       decode_v1_q;
+  logic       decode_v1_aligned_q;
   logic       decode_v2_q;
   logic       decode_v3_q;
   logic       decode_v4_q;
@@ -220,6 +226,7 @@ module vtx_ptr_interp
     decode_data_q <= wait_data_q;
     decode_offset_q <= wait_offset_q;
     decode_v1_q <= wait_v1_q;
+    decode_v1_aligned_q <= wait_v1_aligned_q;
     decode_v2_q <= wait_v2_q;
     decode_v3_q <= wait_v3_q;
     decode_v4_q <= wait_v4_q;
@@ -284,9 +291,11 @@ module vtx_ptr_interp
   assign increment = in_norm && saved_class == FLAG_NORMAL && i_changes >= 3'd3 && d_changes <= 3'd2;
   assign decrement = in_norm && saved_class == FLAG_NORMAL && d_changes >= 3'd3 && i_changes <= 3'd2;
 
-  // a V2 whose V1 was not seen since alignment is not decoded
+  // a V2 whose V1 was not seen since alignment is not decoded, nor one whose sts-1 has not been
+  // aligned without a break since the first V1 byte of its frame 0 (the receiver's field, from a
+  // flop of this stage)
   always_comb begin
-    if (!v1_saved) begin
+    if (!v1_saved || !decode_v1_aligned_q) begin
       indication = IND_NONE;
     end else if (saved_class == FLAG_ONES && decode_data_q == 8'hFF) begin
       indication = IND_AIS;

@@ -22,6 +22,7 @@ module vtx_rx
   output logic        out_size,
   output logic        out_present,
   output logic [7:0]  out_data,
+  output logic        out_v1_aligned,
   output logic [11:0] align_event
 );
 
@@ -491,6 +492,8 @@ module vtx_rx
   logic [11:0] j1_frame_q;
   logic        placed;
   logic        aligned;
+  logic [11:0] v1_frame_aligned_q;
+  logic        first_v1_byte;
 
   assign spe_byte = sized_valid_q && sized_live_q && sized_pl_q;
   assign v1_marker = spe_byte && sized_marker_q && sized_v_column_q && j1_frame_q[sized_sts_q];
@@ -579,6 +582,27 @@ module vtx_rx
 
   assign aligned = !realign && (j1_seen_q[sized_sts_q] || j1_marker) && (v1_seen_q[sized_sts_q] || (v1_marker && placed));
 
+  // aligned without a break since the first V1 byte of frame 0 (row 0, spe column 1), per sts-1
+  // Column 1 is the only V column byte whose next position is the second group of group column
+  // 0. The flag takes the alignment of that byte, the V1 marker that completes it included, and
+  // a re-alignment or a slip clears it. Every V1 byte carries a marker and alignment returns only
+  // at one, so alignment is constant over the V1 columns and a V2 may be decoded exactly when its
+  // tributary's V1 was received while aligned with no loss since.
+  assign first_v1_byte = spe_byte && sized_v_column_q && sized_group_column_q == 4'd0 && sized_next_q.sts_group == 3'd1
+    && sized_phase_q == 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v1_frame_aligned_q <= '0;
+    end else if (sized_valid_q && sized_slip_q) begin
+      v1_frame_aligned_q <= '0;
+    end else if (realign) begin
+      v1_frame_aligned_q[sized_sts_q] <= 1'b0;
+    end else if (first_v1_byte) begin
+      v1_frame_aligned_q[sized_sts_q] <= aligned;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_event <= '0;
@@ -597,6 +621,7 @@ module vtx_rx
   logic       mapped_reinit_q;
   logic       mapped_pl_q;
   logic       mapped_aligned_q;
+  logic       mapped_v1_aligned_q;
   logic       mapped_in_range_q;
   logic [7:0] mapped_data_q;
   logic [1:0] mapped_region_q;
@@ -653,6 +678,7 @@ module vtx_rx
   always_ff @(posedge mapped_clock) begin
     mapped_pl_q <= sized_pl_q;
     mapped_aligned_q <= aligned;
+    mapped_v1_aligned_q <= v1_frame_aligned_q[sized_sts_q];
     mapped_in_range_q <= sized_group_q < 7'(VT_GROUPS);
     mapped_data_q <= sized_data_q;
     mapped_region_q <= sized_region_q;
@@ -727,6 +753,7 @@ module vtx_rx
     out_phase <= mapped_reinit_q ? 2'd0 : mapped_phase_q;
     out_index <= mapped_reinit_q ? 6'd0 : byte_number;
     out_data <= mapped_reinit_q ? 8'd0 : mapped_data_q;
+    out_v1_aligned <= mapped_v1_aligned_q;
   end
 
 endmodule

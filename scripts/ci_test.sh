@@ -22,12 +22,10 @@ check() {
 
 # The function checks and the unit benches run beside synthesis and placement, which take eight
 # threads, so that the three lanes together stay within the machine's cores. The checks of the
-# patched copy of release 1.2 follow the unit benches in their lane. The checks of the
 # placed design run one at a time, because each make judges the stage stamps.
 rm -f build/ci/*.result
 (check unit_benches scripts/run_unit_tests.sh; check gating_bad_cases make gating-bad
-  check realign_function make realign-rtl-checks REALIGN_CHECKS=lock,design,bench CHECK_JOBS=4
-  check realign_unit_benches make realign-checks) &
+  check rx_flag_bad_case make rx-flag-bad) &
 check signoff_function make rtl-checks CHECK_JOBS=6 &
 check placement make place
 check signoff_early make early
@@ -39,8 +37,8 @@ wait
 
 passed=0
 failed=0
-for name in unit_benches gating_bad_cases realign_function realign_unit_benches signoff_function placement signoff_early \
-    floorplan floorplan_bad_cases gate_enables gate_enables_bad_case; do
+for name in unit_benches gating_bad_cases rx_flag_bad_case signoff_function placement signoff_early floorplan \
+    floorplan_bad_cases gate_enables gate_enables_bad_case; do
   if [ -f build/ci/$name.result ]; then
     cat build/ci/$name.result
   else

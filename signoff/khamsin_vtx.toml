@@ -68,3 +68,9 @@ scheme = "other"
 from = ["core_rst_n", "pkt_rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in both test modes vtx_reset_sync passes the raw reset pin to its domain, and the tester holds every reset pin inactive"
+
+# release 1.1's behaviour: the receiver's field tied high, so that a V2 is decoded whenever its
+# saved V1 is there
+[[fault]]
+patch = "tests/cases/realign_field_high/field_high.patch"
+fails = "bench:run/test=realign"

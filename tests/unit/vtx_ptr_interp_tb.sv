@@ -20,6 +20,7 @@ module vtx_ptr_interp_tb;
   logic       in_size = 1'b0;
   logic       in_present = 1'b0;
   logic [7:0] in_data = '0;
+  logic       in_v1_aligned = 1'b1;
   logic       peer_rd_en = 1'b0;
   logic [8:0] peer_rd_addr = '0;
   logic [1:0] lop_events;
@@ -71,6 +72,7 @@ module vtx_ptr_interp_tb;
       .in_size(in_size),
       .in_present(in_present),
       .in_data(in_data),
+      .in_v1_aligned(in_v1_aligned),
       .ctx_rd_en(ctx_rd_en),
       .ctx_rd_addr(ctx_rd_addr),
       .ctx_rd_data(ctx_rd_data),
@@ -183,6 +185,10 @@ module vtx_ptr_interp_tb;
   logic        random_reads = 1'b0;
   logic        reads_paused = 1'b0;
   int          hold_trib = -1;
+
+  // alignment field of the next item, and tributaries whose sts-1 loses alignment after their V1
+  logic        next_v1_aligned = 1'b1;
+  logic        broken [TRIBS];
 
   task automatic fail(input string message);
     if (errors < 30) begin
@@ -323,6 +329,7 @@ module vtx_ptr_interp_tb;
     in_size = size;
     in_present = 1'b1;
     in_data = data;
+    in_v1_aligned = next_v1_aligned;
     drive_reads();
   endtask
 
@@ -335,7 +342,9 @@ module vtx_ptr_interp_tb;
     end else begin
       data = 8'($urandom);
     end
+    next_v1_aligned = !broken[trib] || (index == 0 && phase == 0);
     send_item(1'b0, index == 0 ? KIND_VBYTE : KIND_SPE, trib_address[trib], phase, index, trib_size[trib], data);
+    next_v1_aligned = 1'b1;
     model_byte(trib, phase, index, data);
   endtask
 
@@ -544,6 +553,7 @@ module vtx_ptr_interp_tb;
     logic [63:0] held_store;
 
     for (int trib = 0; trib < TRIBS; trib++) begin
+      broken[trib] = 1'b0;
       double_v5[trib] = 0;
       expected_state[trib] = STATE_LOP;
       model_state[trib] = STATE_LOP;
@@ -614,6 +624,18 @@ module vtx_ptr_interp_tb;
     run(decrement_word(A, 21), STATE_NORM, 21, JUST_DEC, normal_word(B, 0), STATE_NORM, 0, JUST_NONE);
     run(normal_word(A, 20), STATE_NORM, 20, JUST_NONE, ndf_word(B, 139), STATE_NORM, 139, JUST_NONE);
     run(decrement_word(A, 20), STATE_NORM, 20, JUST_DEC, increment_word(B, 139), STATE_NORM, 139, JUST_INC);
+
+    // an NDF and an increment whose sts-1 lost alignment between V1 and V2 count for nothing
+    broken[A] = 1'b1;
+    broken[B] = 1'b1;
+    plan(A, ndf_word(A, 70), STATE_NORM, 19, JUST_NONE);
+    plan(B, increment_word(B, 0), STATE_NORM, 0, JUST_NONE);
+    steady_others(30);
+    send_multiframe();
+    drain();
+    broken[A] = 1'b0;
+    broken[B] = 1'b0;
+    check_all("V2 after a break in alignment");
 
     // eight invalid pointers
     for (int count = 1; count <= 8; count++) begin

@@ -36,6 +36,7 @@ module vtx_rx_tb;
   logic        out_size;
   logic        out_present;
   logic [7:0]  out_data;
+  logic        out_v1_aligned;
   logic [11:0] align_event;
 
   vtx_rx #(.VT_GROUPS(VT_GROUPS)) dut (.*);
