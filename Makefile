@@ -63,7 +63,7 @@ $(eval $(call stamp,macros,$(RESULTS)/2_2_floorplan.odb flow/macros.tcl $(COMMON
 $(eval $(call stamp,pins,$(RESULTS)/2_3_macros.odb flow/pins.tcl $(COMMON_TCL)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_4_pins.odb flow/pdn.tcl $(COMMON_TCL)))
 $(eval $(call stamp,global_place,$(RESULTS)/2_5_pdn.odb flow/global_place.tcl $(FLOW_SDC) $(COMMON_TCL)))
-$(eval $(call stamp,detail_place,$(RESULTS)/3_1_global.odb flow/detail_place.tcl $(FLOW_SDC) $(COMMON_TCL)))
+$(eval $(call stamp,detail_place,$(RESULTS)/3_1_global.odb flow/detail_place.tcl flow/ties.tcl flow/spares.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,chains,$(RESULTS)/3_2_placed.odb flow/chains.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,clock_tree,$(RESULTS)/3_3_chains.odb flow/clock_tree.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,repair,$(RESULTS)/4_1_cts.odb flow/repair.tcl $(FLOW_SDC) $(COMMON_TCL)))
@@ -144,6 +144,10 @@ check-floorplan-bad: place
 	openroad -no_init -exit -python scripts/check_floorplan.py $(PLACED) flow/settings.tcl tests/cases/floorplan_layers/settings.tcl \
 		> $(FLOW_DIR)/reports/floorplan_layers.log 2>&1 || true
 	grep "^FAIL setting signal_layer_max = TopMetal2" $(FLOW_DIR)/reports/floorplan_layers.log
+	$(OPENROAD) tests/cases/spare_clocked/clock.tcl
+	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_DIR)/spare_clocked.odb flow/settings.tcl \
+		> $(FLOW_DIR)/reports/spare_clocked.log 2>&1 || true
+	grep "^FAIL spare flop spare_spine_1_sdff pin CLK is not tied by sg13g2_tielo" $(FLOW_DIR)/reports/spare_clocked.log
 
 # routability of the placement
 route-trial: $(FLOW_DIR)/reports/route_trial.log
@@ -206,7 +210,7 @@ check-routed-bad: $(FINAL)
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
 own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad \
-	interp-collision-bad gate-enables-bad gating-bad rx-flag-bad
+	interp-collision-bad gate-enables-bad gating-bad rx-flag-bad spare-room-bad
 
 # sign-off
 # The whole run of the command, then the project's own checks, netlist simulations and the

@@ -77,7 +77,8 @@ set cell_y [expr {double([$core dy]) / $grid}]
 set ordered {}
 set strays {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  # spare flops stay out of the chains
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [domain_of $inst]

@@ -275,7 +275,8 @@ foreach load $loads {
 set gated {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
-      && ![string match u_core_occ* [$inst getName]] && ![string match u_pkt_occ* [$inst getName]]} {
+      && ![string match u_core_occ* [$inst getName]] && ![string match u_pkt_occ* [$inst getName]]
+      && ![string match spare_* [$inst getName]]} {
     lappend gated $inst
   }
 }
@@ -309,6 +310,31 @@ clock_tree_synthesis -clk_nets [join $names] \
   -distance_between_buffers $tree_step \
   -apply_ndr none \
   -no_insertion_delay
+
+# leaf buffers
+# The builder takes sg13g2_buf_16 for almost every stage. A leaf drives six flops within 100 um
+# and later two SRAM clock pins at most, which sg13g2_buf_8 drives at half the area; on the
+# tree of release 1.2 this moved the latest core sink by 5 ps on placement estimates.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set only_flops 1
+  foreach sink [loads_of $net] {
+    if {![string match sg13g2_*df* [[[$sink getInst] getMaster] getName]]} {
+      set only_flops 0
+      break
+    }
+  }
+  if {$only_flops} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  }
+}
+puts "leaf buffers sized to sg13g2_buf_8: $leaves"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -681,6 +707,129 @@ proc delay_leaf {net name} {
   $input disconnect
   $input connect [add_buffer $name sg13g2_buf_2 $x $y $parent]
 }
+
+# room for spare clock cells
+# A spare clock gate or buffer that a later change brings in hangs on a net one level above the
+# leaves, so that it arrives level with them. Where no such net within 200 um of a spare group
+# has room under the fanout limit, the nearest full one is split: a twin of its driver on the
+# same input takes the half of its loads nearest the group, and the early leaves are trimmed
+# below with the rest.
+proc core_nets {root} {
+  set all {}
+  set roots [list $root]
+  while {[llength $roots]} {
+    lassign [tree_nets [lindex $roots 0]] nets sinks
+    set roots [lrange $roots 1 end]
+    lappend all {*}$nets
+    foreach sink $sinks {
+      if {[[[$sink getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend roots [[[$sink getInst] findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $all
+}
+
+proc pin_distance {iterm x y} {
+  lassign [location_of [$iterm getInst]] pin_x pin_y
+  return [expr {hypot($pin_x - $x, $pin_y - $y)}]
+}
+
+set spare_reach 200.0
+set leaf_nets {}
+set nets [core_nets $core_top]
+foreach net $nets {
+  foreach load [loads_of $net] {
+    if {[is_flop_clock $load]} {
+      dict set leaf_nets [$net getName] 1
+      break
+    }
+  }
+}
+set above {}
+foreach net $nets {
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $leaf_nets [[$output getNet] getName]]} {
+      lappend above $net
+      break
+    }
+  }
+}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $inst
+  }
+}
+set split 0
+dict for {group members} $spare_groups {
+  set x_low 1e9
+  set y_low 1e9
+  set x_high -1e9
+  set y_high -1e9
+  foreach inst $members {
+    lassign [location_of $inst] x y
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set x [expr {($x_low + $x_high) / 2}]
+  set y [expr {($y_low + $y_high) / 2}]
+  set full {}
+  set room 0
+  foreach net $above {
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+      set nearest [expr {min($nearest, [pin_distance $iterm $x $y])}]
+    }
+    if {$nearest > $spare_reach} {
+      continue
+    }
+    if {[llength [loads_of $net]] < $fanout_limit} {
+      set room 1
+      break
+    }
+    lappend full [list $nearest $net]
+  }
+  if {$room} {
+    continue
+  }
+  set done 0
+  foreach entry [lsort -real -index 0 $full] {
+    set net [lindex $entry 1]
+    set driver [[driver_of $net] getInst]
+    set input [[$driver findITerm A] getNet]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [is_trunk $net]
+        || [llength [loads_of $input]] >= $fanout_limit} {
+      continue
+    }
+    set loads {}
+    foreach load [loads_of $net] {
+      lappend loads [list [pin_distance $load $x $y] $load]
+    }
+    set moved {}
+    foreach pair [lrange [lsort -real -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]] {
+      lappend moved [lindex $pair 1]
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set twin [add_buffer "[string range $group 6 end]_room_twin_0" [[$driver getMaster] getName] \
+      $driver_x $driver_y $input]
+    move_loads $moved $twin
+    lappend above $twin
+    puts [format "%s: %s split, %d loads to %s" $group [$net getName] [llength $moved] [$twin getName]]
+    incr split
+    set done 1
+    break
+  }
+  if {!$done} {
+    puts "$group: no full net one level above the leaves within $spare_reach um can be split"
+  }
+}
+puts "room for spare clock cells: $split nets split"
+estimate_parasitics -placement
 
 set core_ceiling [trim_leaves $core_top core_clk $core_skew_goal $delay_step]
 trim_leaves [[$packet_mux findITerm X] getNet] pkt_clk $packet_skew_goal $delay_step

@@ -4,6 +4,12 @@ source flow/open.tcl
 open_stage 3_1_global
 read_flow_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# ties shared once the loads have places, and the spare field placed and fixed
+source flow/ties.tcl
+source flow/spares.tcl
+share_ties
+place_spares
 estimate_parasitics -placement
 
 # port buffers and electrical repair
@@ -20,5 +26,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+spare_reach
 
 save_stage 3_2_placed

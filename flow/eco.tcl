@@ -25,7 +25,7 @@ proc read_extraction {stage} {
   }
 }
 
-# The fanout count of the timer crashes, so each electrical check is counted from its report.
+# Slew and capacitance are counted from the timer's report.
 proc violations {check} {
   utl::redirectStringBegin
   report_check_types $check -violators -digits 3
@@ -33,6 +33,31 @@ proc violations {check} {
   set count [regexp -all {VIOLATED} $text]
   if {$count} {
     puts $text
+  }
+  return $count
+}
+
+# Antenna diodes are no loads to sign-off's fanout check, but the timer counts them, so fanout is
+# counted here without them, and they are taken off their nets while electrical repair runs.
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$driven && $loads > 8} {
+      puts "fanout violation: [$net getName] has $loads loads"
+      incr count
+    }
   }
   return $count
 }
@@ -47,12 +72,33 @@ proc show_timing {label} {
   puts "setup violations $setup"
   puts "hold violations $hold"
   set electrical 0
-  foreach check {slew capacitance fanout} {
+  foreach check {slew capacitance} {
     set count [violations -max_$check]
     puts "$check violations $count"
     incr electrical $count
   }
+  set count [fanout_violations]
+  puts "fanout violations $count"
+  incr electrical $count
   return [list $setup $hold $electrical]
+}
+
+proc repair_design_without_diodes {} {
+  global slew_margin cap_margin
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set iterm [$inst findITerm A]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend diodes $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  foreach {iterm net} $diodes {
+    $iterm connect $net
+  }
 }
 
 # Each signal net with the cell, pin, place and orientation of every pin on it.
@@ -296,7 +342,7 @@ if {$mode eq "shift"} {
   # buffers repair takes sg13g2_dlygate4sd3_1 as its weakest buffer and buf_16 for long wires.
   set set_aside [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_16 */sg13g2_dlygate*}]
   set_dont_use $set_aside
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design_without_diodes
   unset_dont_use $set_aside
   repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -max_utilization 80
   # Hold repair keeps the setup target where it can, since delay cells on the SRAM inputs share
@@ -382,8 +428,7 @@ if {[dict size $resized]} {
 # electrical repair on extracted wires
 # A net that repair split on estimates can still load its driver over the limit once routed (a
 # capture flop drove 0.330 pF against 0.300 pF). Slew and capacitance are repaired again on the
-# extraction, for at most two rounds. Fanout is left out of the count, because the timer counts
-# antenna diodes as loads.
+# extraction, for at most two rounds.
 for {set round 0} {$round < 2} {incr round} {
   set misses [expr {[violations -max_slew] + [violations -max_capacitance]}]
   puts "slew and capacitance misses on extracted wires, round $round: $misses"
@@ -393,7 +438,7 @@ for {set round 0} {$round < 2} {incr round} {
   start_change
   est::set_parasitics_src placement
   set_dont_use $set_aside
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design_without_diodes
   unset_dont_use $set_aside
   route_changes $masters $pins_before "electrical round $round, changed nets as extracted" _electrical_$round 0
   save_stage 5_3_eco
@@ -407,8 +452,8 @@ for {set round 0} {$round < 2} {incr round} {
 # estimated +0.435 ns and routed +0.180 ns. Below the floor, setup is repaired again on the
 # extraction, for at most two rounds, by sizing alone, which leaves the wires in place, so that the
 # extraction still holds for the nets around the sized cells. Hold is repaired after each round,
-# down to the setup margin.
-set eco_setup_floor 0.30
+# down to the setup margin. The floor lies 20 ps above the +0.40 ns that func and capture keep.
+set eco_setup_floor 0.42
 for {set round 0} {$round < 2} {incr round} {
   set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   puts [format "worst setup slack on extracted wires, round %d: %.3f ns against the floor of %.2f ns" \

@@ -44,6 +44,10 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "floorplan: the cell area gives a core of %.2f x %.2f um; the fixed outline is %.2f x %.2f um" \
+  $core_width $core_height $core_width_fixed $core_height_fixed]
+set core_width $core_width_fixed
+set core_height $core_height_fixed
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -66,6 +70,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 # tie cells
+# Every tied pin gets a tie of its own here, so that global placement sets each load where its
+# logic wants it; the detailed placement stage shares them out (flow/ties.tcl).
 repair_tie_fanout -separation 25 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 25 [get_lib_pins */sg13g2_tiehi/L_HI]
 

@@ -114,7 +114,12 @@ foreach macro [$block getInsts] {
 }
 puts "capture flops held at their pins: [llength $held]"
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing-driven placement repairs the design virtually at each of its timing passes and keeps
+# none of the buffers (-keep_resize_below_overflow 0). Kept, they were 3,747 cells in release
+# 1.2, most of them from the first pass at an overflow of 0.53, when the cells were still far
+# from their places: 1,532 of them on nets of two sinks a median 7 um apart once placed.
+# Electrical repair in the next stage buffers the placed netlist instead.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 foreach flop $held {
   $flop setPlacementStatus PLACED

@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 }
 set kind ""
 set unstitched 0
+set spare_clocks 0
 foreach line [split $log "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> kind]} {
     continue
@@ -64,6 +65,11 @@ foreach line [split $log "\n"] {
   }
   if {[string match {*unconstrained endpoint*} $kind] && [dict exists $open_scan_pins $name]} {
     incr unstitched
+    continue
+  }
+  # spare flops keep their clock pins tied low until a change uses them
+  if {[string match {*unclocked register*} $kind] && [regexp {^spare_[a-z]+_[0-9]+_sdff/CLK$} $name]} {
+    incr spare_clocks
     continue
   }
   lappend failures "check_setup: $kind $name"
@@ -208,7 +214,7 @@ close $summary
 report_wns -digits 3
 report_tns -digits 3
 
-puts "$mode: $unstitched scan pins have no chain yet"
+puts "$mode: $unstitched scan pins have no chain yet, $spare_clocks spare flops have their clock tied low"
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -1,5 +1,9 @@
 # floorplan
 set core_utilization 0.52
+# The outline is release 1.1's, which the later releases keep: its core came from the cell
+# area at the utilization and aspect above, and the same die is a target of every release.
+set core_width_fixed 2351.04
+set core_height_fixed 1568.70
 set core_aspect 1.5
 set core_margin 10.0
 set store_channel 100.0
@@ -27,6 +31,14 @@ set supply_pitch 60.0
 set place_density 0.60
 set packet_strip 60.0
 set controller_reach 30.0
+
+# tie sharing: loads a tie (the kit's fanout limit) and the side of a cluster's box
+set tie_fanout 8
+set tie_cluster 50.0
+
+# spare cells: the largest pitch of the groups' grid and the farthest a cell may be from one
+set spare_pitch 200.0
+set spare_reach 150.0
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 

@@ -204,7 +204,8 @@ def scan_enable_source(iterm):
 
 
 def check_chains(block, insts):
-    scan_flops = {name_of(inst): inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    scan_flops = {name_of(inst): inst for inst in insts
+                  if inst.getMaster().getName().startswith("sg13g2_sdf") and not name_of(inst).startswith("spare_")}
     seen = {}
     for chain, domain in enumerate(CHAIN_DOMAINS):
         start = block.findBTerm(f"scan_in[{chain}]")
@@ -242,6 +243,20 @@ def check_chains(block, insts):
     check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
     loose = [name for name, inst in scan_flops.items() if scan_enable_source(inst.findITerm("SCE")) != "scan_en"]
     check(not loose, f"{len(loose)} scan enable pins are not driven from scan_en, such as {loose[:3]}")
+
+    # spare flops: tied, open and off the chains
+    spares = [inst for inst in insts if name_of(inst).startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_sdf")]
+    for inst in spares:
+        name = name_of(inst)
+        check(name not in seen, f"spare flop {name} is on chain {seen.get(name)}")
+        for pin, tie in (("CLK", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"), ("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"),
+                         ("RESET_B", "sg13g2_tiehi")):
+            net = inst.findITerm(pin).getNet()
+            driver = driver_of(net) if net is not None else None
+            check(driver is not None and driver.getInst().getMaster().getName() == tie,
+                  f"spare flop {name} pin {pin} is not tied by {tie}")
+        check(inst.findITerm("Q").getNet() is None, f"spare flop {name} drives a net")
+    notes.append(f"{len(spares)} spare flops, outside the chains")
 
 
 def check_routing(block):
