@@ -82,6 +82,9 @@ set flops 0
 set sinks 0
 foreach inst [$design getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set pins {A_CLK B_CLK}
   } elseif {[string match sg13g2_*df* [$master getName]]} {
@@ -137,7 +140,9 @@ foreach inst [$design getInsts] {
   set master [[$inst getMaster] getName]
   set cause [expr {[counted $master] ? [cause_of [$inst getName] $master] : "-"}]
   set gate ""
-  if {[in_controller $name]} {
+  if {[string match spare_* $name]} {
+    set class spare
+  } elseif {[in_controller $name]} {
     set class controller
   } elseif {[[$inst getMaster] isBlock]} {
     set class sram

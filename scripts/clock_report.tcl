@@ -5,6 +5,8 @@ set failures {}
 set insertion_limit {core_clk 3.0 pkt_clk 2.7}
 set skew_limit {core 0.7 packet 0.5}
 set sram_tolerance 0.005
+set fanout_limit 8
+set spare_reach 200
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -81,11 +83,14 @@ proc tree_of {iterm} {
 }
 
 # sinks
+# Spare flops have their clock pins tied low, so they are left out.
 set groups {}
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[string match spare_* [plain_name $inst]]} {
+    continue
+  } elseif {[$master isBlock]} {
     set pins {A_CLK B_CLK}
     lappend srams $inst
   } elseif {[string match sg13g2_*df* [$master getName]]} {
@@ -217,6 +222,175 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
           [plain_name $macro] $pin $clock $after]
       }
     }
+  }
+}
+
+# spare groups against room in the core tree
+# A spare gate or buffer hung on a leaf would add a stage below the other sinks, so each group
+# needs a net one level above the leaves nearby with a free load under the fanout limit. The
+# tree is the same in every mode, so the count runs in func mode only.
+proc spare_groups {} {
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_([^_]+)_[0-9]+)_} [plain_name $inst] -> group region]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] region x0 y0 x1 y1
+      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set boxes $group [list $region {*}$corners]
+  }
+  set groups {}
+  dict for {group entry} $boxes {
+    lassign $entry region x0 y0 x1 y1
+    dict set groups $group [list $region [expr {($x0 + $x1) / 2 / $um}] [expr {($y0 + $y1) / 2 / $um}]]
+  }
+  return $groups
+}
+
+proc is_clock_sink {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match spare_* [plain_name $inst]]} {
+    return 0
+  }
+  if {[$master isBlock]} {
+    return [expr {$pin in {A_CLK B_CLK}}]
+  }
+  return [expr {[string match sg13g2_*df* [$master getName]] && $pin eq "CLK"}]
+}
+
+# net driven from a buffer, delay cell or clock gate input, or NULL
+proc tree_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match spare_* [plain_name $inst]]} {
+    return NULL
+  }
+  if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {$master eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return NULL
+}
+
+proc pin_point {iterm} {
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / $um}] [expr {$y / $um}]]
+}
+
+proc nets_near {nets points x y reach} {
+  set count 0
+  foreach net $nets {
+    foreach point [dict get $points $net] {
+      lassign $point px py
+      if {hypot($px - $x, $py - $y) <= $reach} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+if {$mode eq "func"} {
+  set spares [spare_groups]
+
+  # core tree nets below the controller's output mux
+  set core_mux [sta::sta_to_db_inst [get_cells u_core_occ/u_out_mux/u_cell]]
+  set pending [list [[$core_mux findITerm X] getNet]]
+  set load_count {}
+  set points {}
+  set leaf_nets {}
+  set below {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $load_count $net]} {
+      continue
+    }
+    set loads 0
+    set net_points {}
+    dict set below $net {}
+    foreach iterm [$net getITerms] {
+      lappend net_points [pin_point $iterm]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[is_clock_sink $iterm]} {
+        dict set leaf_nets $net 1
+      }
+      set lower [tree_output $iterm]
+      if {$lower ne "NULL"} {
+        dict lappend below $net $lower
+        lappend pending $lower
+      }
+    }
+    dict set load_count $net $loads
+    dict set points $net $net_points
+  }
+
+  # leaf and level-above nets with room
+  set leaves_with_room {}
+  set above_with_room {}
+  set above_total 0
+  dict for {net loads} $load_count {
+    set above 0
+    foreach lower [dict get $below $net] {
+      if {[dict exists $leaf_nets $lower]} {
+        set above 1
+      }
+    }
+    incr above_total $above
+    if {$loads >= $fanout_limit} {
+      continue
+    }
+    if {[dict exists $leaf_nets $net]} {
+      lappend leaves_with_room $net
+    }
+    if {$above} {
+      lappend above_with_room $net
+    }
+  }
+
+  puts $output ""
+  puts $output [format "Spare groups against core_clk nets with room, fewer than %d loads, within %.0f um of the group\
+ centre" $fanout_limit $spare_reach]
+  puts $output "(Euclidean distance from the centre of the group's cells to the nearest driver or load pin of the net;"
+  puts $output "the tree is every net below u_core_occ/u_out_mux/u_cell through buffers, delay cells and clock gates,"
+  puts $output [format "trunk included: %d nets, %d of %d leaf nets and %d of %d nets one level above with room)" \
+    [dict size $load_count] [llength $leaves_with_room] [dict size $leaf_nets] [llength $above_with_room] $above_total]
+  puts $output [format "%-24s %-10s %8s %8s %10s %11s" group region x_um y_um leaf_nets above_nets]
+  foreach group [lsort -dictionary [dict keys $spares]] {
+    lassign [dict get $spares $group] region x y
+    set leaves [nets_near $leaves_with_room $points $x $y $spare_reach]
+    set above [nets_near $above_with_room $points $x $y $spare_reach]
+    puts $output [format "%-24s %-10s %8.1f %8.1f %10d %11d" $group $region $x $y $leaves $above]
+    if {$above == 0 && $leaves == 0} {
+      lappend failures [format "spare group %s: no core_clk leaf or level-above net with room within %.0f um" \
+        $group $spare_reach]
+    } elseif {$above == 0} {
+      lappend failures [format "spare group %s: no core_clk level-above net with room within %.0f um, %d leaf nets" \
+        $group $spare_reach $leaves]
+    }
+  }
+  if {![dict size $spares]} {
+    lappend failures "no spare groups in the database"
   }
 }
 

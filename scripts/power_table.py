@@ -22,6 +22,7 @@ POWER_CLASSES = [
     ("controller", "controllers and reg clock mux"),
     ("sram", "SRAMs"),
     ("other", "other logic"),
+    ("spare", "spare cells"),
     ("fill", "fill cells"),
 ]
 
