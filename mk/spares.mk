@@ -11,3 +11,8 @@ spare-room-bad: $(FINAL)
 		> $(FLOW_DIR)/reports/spare_room_full.log 2>&1 || true
 	grep -x "FAIL spare group $(SPARE_ROOM_GROUP): no core_clk leaf or level-above net with room within 200 um" \
 		$(FLOW_DIR)/reports/spare_room_full.log
+
+# layout picture with the spare groups marked
+.PHONY: spares-picture
+spares-picture: $(FINAL)
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" IMAGE=runs/release_1.3.png klayout -b -r flow/spares_picture.py
