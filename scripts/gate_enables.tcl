@@ -83,7 +83,8 @@ if {$stage eq "6_final"} {
 set functional {}
 set controller {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+  # spare gates have their clock and enable tied low
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
