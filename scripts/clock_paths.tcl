@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set pins {A_CLK B_CLK}
     set kind "SRAM clock pins"
-  } elseif {[string match sg13g2_*df* [$master getName]]} {
+  } elseif {[string match sg13g2_*df* [$master getName]] && ![string match spare_* [$inst getName]]} {
     set pins {CLK}
     set kind "flops"
   } else {

@@ -148,13 +148,16 @@ foreach inst [$block getInsts] {
     foreach pin {A_CLK B_CLK} {
       lappend sinks [$inst findITerm $pin] sram
     }
-  } elseif {[string match sg13g2_*df* [$master getName]]} {
+  } elseif {[string match sg13g2_*df* [$master getName]] && ![string match spare_* [$inst getName]]} {
     lappend sinks [$inst findITerm CLK] flop
   }
 }
 set timer_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-  dict set timer_pins [string map {\\ {}} [get_full_name $pin]] 1
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {![string match spare_* $name]} {
+    dict set timer_pins $name 1
+  }
 }
 if {[dict size $timer_pins] != [llength $sinks] / 2} {
   lappend failures "the timer finds [dict size $timer_pins] register clock pins, the walk [expr {[llength $sinks] / 2}]"

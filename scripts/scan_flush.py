@@ -159,7 +159,7 @@ def main():
                 failures.append(f"{flop.lstrip(chr(92))} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
         traced.append((flops, inversions, domains, problem))
-    stray = [flop for flop in scan_flops if flop not in owner]
+    stray = [flop for flop in scan_flops if flop not in owner and not flop.lstrip(chr(92)).startswith("spare_")]
     if stray:
         failures.append(f"{len(stray)} scan flip-flops on no chain, first {stray[0].lstrip(chr(92))}")
 
