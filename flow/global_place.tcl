@@ -46,7 +46,19 @@ foreach {name cells share} [list packet_first $first_stage 1 packet_second $seco
 # the packet one at the west edge in the spine.
 set reach [expr {$controller_reach * $dbu}]
 lassign [pin_centre core_clk] x y
-guide core_controller [get_cells u_core_occ/*] [expr {$x - $reach}] [$core yMin] [expr {$x + $reach}] [expr {[$core yMin] + 2 * $reach}]
+# Synthesis merges the two controllers' scan selects (test_mode and scan_en) into one gate
+# outside both. Left free, placement set it between them in the spine, and scan_en reached
+# the core select 3.0 ns after its pin, against 1.05 ns in release 1.2, which let a runt
+# through in the controller simulation with routed delays. The gate joins the core controller.
+set controller_cells [get_cells u_core_occ/*]
+foreach cell [sta::get_fanin -to [get_pins u_core_occ/u_out_mux/u_cell/S] -only_cells] {
+  set name [get_full_name $cell]
+  if {$name ne "" && ![string match u_core_occ/* $name]} {
+    lappend controller_cells $cell
+  }
+}
+guide core_controller $controller_cells [expr {$x - $reach}] [$core yMin] [expr {$x + $reach}] \
+  [expr {[$core yMin] + 2 * $reach}]
 lassign [pin_centre pkt_clk] x y
 guide packet_controller [get_cells u_pkt_occ/*] [$core xMin] [expr {$y - $reach}] [expr {[$core xMin] + 2 * $reach}] [expr {$y + $reach}]
 
