@@ -8,8 +8,12 @@ the review of the plan before design work, and C1 to C5 from a second
 reading of the same plan. D1 was found while the RTL was checked against the
 specification. G1 to G5 come from the review of the clock gating of release
 1.1, which worked cases through the gating plan against the RTL and the clock
-tree of release 1.0. E1 to E3 come from the review of the plan of release 1.2, the
-re-alignment fix made as an ECO on the routed database of release 1.1.
+tree of release 1.0. E1 to E3 come from the review of the plan of release
+1.2, the re-alignment fix made as an ECO on the routed database of release
+1.1. A1 to A5 come from the review of the plan of release 1.3, which
+recovers the area of the tie cells and the placement repair buffers and
+places spare cells. Release 1.3's release run has not been made, so its
+rows say which runs are still to be run.
 
 Tests named ``test=...`` are runs of the top-level testbench, and ``runs/``
 records the layout runs. "Passing" means that the run passed on the design
@@ -283,13 +287,14 @@ as committed with this table.
      - The flag takes the alignment of the column-1 V1 byte of frame 0, the
        completing V1 marker included, so it equals the model's per-tributary
        rule.
-     - test=realign of the patched testbench: an STS-1 re-aligned in frame
+     - test=realign, the eighth run of the testbench since release 1.3 and
+       of the patched testbench in release 1.2: an STS-1 re-aligned in frame
        0 after its V1 bytes, failing on release 1.1's RTL (the fault that
        ties the field high), and an STS-1 whose J1 moves in frame 3 with new
        data flags after it, passing on both; ``vtx_rx_realign_tb`` on the
        flag at a slip, a re-alignment, alignment completed at column 1 and a
        J1 move in frame 3, failing on a copy that sets the flag at the J1
-       byte (``make realign-flag-bad``)
+       byte (``make rx-flag-bad``, ``make realign-flag-bad`` in release 1.2)
    * - E2
      - The ECO configuration included the block's limits and kept the
        block's design file, so the lock failed, and bench, rtl, coverage and
@@ -310,3 +315,73 @@ as committed with this table.
        ends keep their rules.
      - the scan flush through all eight chains of the ECO netlist, with the
        chain lengths before and after in the run record
+   * - A1
+     - The plan gave a spare group 110 um2, but two scan flip-flops, a clock
+       gate, a buffer, an XOR2 and a MUX2 already exceed it. With the small
+       gates and the ties a group took about 306 um2, and 55 groups about
+       16,900 um2, so a goal of 650,000 um2 needed 59% of the placement
+       repair buffers' area back.
+     - high
+     - One spare flip-flop per group and a clock gate in every second group.
+       The goal is 655,000 um2 of standard cells with the spare cells
+       counted. The field has 70 groups, since the bands and the spine take
+       whole rows of groups at a 200 um pitch, and 15,431 um2. The leaf
+       buffers of the clock tree are sized to their loads.
+     - the sign-off goal on ``cell_area_um2``: 650,314 um2 on the build of
+       commit 4e567cd (sign-off run without ``--release``), the release run
+       to be made; the spare section of the buffer breakdown (groups by
+       region, cells by function, area) on that build's final layout
+   * - A2
+     - Duplicating registers to cut buffer trees saves no area. A net of 64
+       loads needs eight leaf buffers however it is split, each copy adds a
+       scan flip-flop of 63.5 um2, and synthesis merges copies with the same
+       inputs.
+     - medium
+     - No register is duplicated. Release 1.2's placement repair buffers are
+       classified by the net that each serves, and each class is fixed at its
+       cause: global placement keeps none of its repair's buffers, and the
+       electrical repair of detailed placement buffers the placed netlist.
+     - the classified placement repair buffers with the cause and fix of
+       each class in the run record "Release 1.3: area recovery and spare
+       cells, first build", and the buffer breakdown's repair classes on
+       each final layout
+   * - A3
+     - A metal-only change that hangs a spare clock gate or buffer on a leaf
+       adds a stage below every other sink. Release 1.2's tree had 0.146 ns
+       of insertion delay left under 3.0 ns, so such a change could break
+       insertion or skew with no way to rebalance.
+     - medium
+     - A spare gate or buffer hangs on a net one level above the leaves and
+       arrives level with them. The clock report counts, for each spare
+       group, the core_clk leaf nets and the nets one level above within
+       200 um that have room under the fanout limit.
+     - the clock report's count per group on the routed layout of the
+       build of commit 4e567cd (every group has room one level above; the
+       first build failed on ``spare_north_12``, which the tree now splits),
+       and its bad case ``make spare-room-bad`` (every core clock net near
+       one group filled to the limit)
+   * - A4
+     - The expected tie count rested on the synthesized netlist's 2,913
+       constant pins, while the scan-inserted database has about 5,000 tied
+       loads, about 2,200 of them SRAM pins on the macros' pin edges,
+       outside the clusters that the rule named.
+     - low
+     - The tied loads were counted by kind on release 1.2's final database
+       (4,987) and the expected count set from it. An SRAM's ties stand in
+       the rows facing its pin edge.
+     - the tie rows of the buffer breakdown against release 1.2, with the
+       loads per tie: on the final layout of the build of commit 4e567cd 782
+       ties share the function's 4,987 loads (6.38 a tie), against one tie
+       per load in release 1.2; the bad case
+       ``tie_overload`` of ``make buffer-breakdown-bad``, a tie with nine
+       loads, which must fail in the same run
+   * - A5
+     - The ECO configuration leaves the head, but its limits stayed locked,
+       so the lock check would fail on the first landing without it.
+     - low
+     - The locked limits of ``khamsin_vtx_realign`` leave the lock in the
+       same step as the locked testbench becomes release 1.2's patched
+       testbench.
+     - the lock check in continuous integration and in the sign-off run of
+       the build of commit 4e567cd (3 of 3 passed); the release run of
+       release 1.3, to be made

@@ -8,45 +8,14 @@ the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Figures in this manual come from the release run of commit 0d7b597
-(release 1.1, clock gating throughout), which took a clean checkout from
-synthesis through the ECO stage to GDS with ``make signoff
-SIGNOFF_ARGS=--release``, gave SIGNOFF PASS in release mode and built the
-hand-off views with ``make handoff`` (``runs/release_1.1.rst``). The pin
-table and the insertion delays are those of its final database, printed by
-``make pin-table``. Release 1.0 (commit 3f386fb, ``runs/release_1.0.rst``)
-had a die of 2376.48 x 1595.16 um and the same pins on the same edges.
-The open items are listed at the end.
-
-Release 1.2
------------
-
-Release 1.2 changes the function of the block and nothing of its interface.
-A V2 is decoded only when its STS-1 has been aligned without a break since
-the first V1 byte of the frame 0 before it, which closes the case of a J1
-that moves later within frame 0, where release 1.1 decoded a pointer word
-spliced from two frames 0 (specification, first pointer after alignment).
-The pins, their places and edges, the outline, the supply straps and the
-clock ports are those of release 1.1, and so are the modes, the scan
-chains' ports and the constraints.
-
-The change was made as an ECO on the routed database of release 1.1. make
-applies ``eco/realign.patch`` to a copy of the sources and synthesizes it
-with release 1.1's settings. ``scripts/eco_diff.py`` compares the two
-synthesized netlists and lists the registers that are new or whose next
-state changed, with the logic that they need and that release 1.1 does not
-hold, and ``eco/realign.tcl`` brings that logic into release 1.1's final
-database: it removes the old logic that nothing else reads, places the new
-cells in free sites beside the cells that they connect to with every other
-cell locked, splices each new flip-flop into the nearest core_clk scan chain
-and onto a leaf of its own stage clock, repairs only the nets that it made
-or touched, and routes them again. Release 1.1's ECO stage and final stage
-then run on the result as they do in the flow. No spare cells were placed in
-release 1.1, so this is not a metal-only change: the new cells take free
-sites of the base layers, and the rerouted nets may use every routing layer.
-A chip that has taken release 1.1's views takes all views of release 1.2
-again.
-
+Release 1.2 (commit 0a34cfe) is the block's signed-off release. Release
+1.3, at the head of the repository, has the same ports, pins and function
+and is not yet signed off. Figures in this manual come from the release
+runs of release 1.1 (commit 0d7b597) and release 1.2, each named where it is
+given. Release 1.2 kept release 1.1's pins, outline, placement and clock
+tree, so release 1.1's pin table and insertion delays hold for it. The pin
+table and the insertion delays are printed from the final database by
+``make pin-table``. The open items are listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +25,8 @@ again.
    * - die
      - 2371.20 x 1591.38 um
    * - core
-     - 2356.32 x 1572.48 um, about 10 um inside the die on every side
+     - 2351.04 x 1568.70 um, 10.08 um inside the die on the west and east
+       and 11.34 um on the north and south
    * - signal layers inside the block
      - Metal1 to Metal5
    * - signal pins
@@ -72,6 +42,27 @@ chip must not route any layer below TopMetal2 across the block. TopMetal2
 may cross the block anywhere, and it is the layer on which the chip's grid
 reaches the block's supply straps. No block signal uses TopMetal1 or
 TopMetal2.
+
+Releases
+--------
+
+Release 1.3 changes no port and no pin, and its function is release 1.2's.
+It is a new implementation of release 1.2 in the same floorplan and
+outline, which recovers the area of the tie cells and of the placement
+repair buffers and places a field of spare cells for metal-only changes
+(see metal-only changes below). Its placement, clock trees and routes are
+new, so its insertion delays, timing models and parasitics differ from
+release 1.2's. A chip that has taken release 1.2's views takes every view of
+release 1.3 again and balances its clock tree against release 1.3's
+insertion delays, which its release run will give.
+
+Release 1.2 changed the function and nothing of the interface. A V2 is
+decoded only when its STS-1 has been aligned without a break since the
+first V1 byte of the frame 0 before it (specification, first pointer after
+alignment). The fix was brought into release 1.1's routed database as an
+ECO. Release 1.1 had no spare cells, so the ECO was not a metal-only
+change. Its new cells took free sites of the base layers, and its rerouted
+nets used every routing layer.
 
 Pins
 ----
@@ -330,24 +321,24 @@ Clocks
    * - Clock
      - Pin
      - Period
-     - Sinks
-     - Skew, every mode (slow corner, final run)
+     - Sinks, release 1.2
+     - Skew, every mode, slow corner, release 1.2
    * - core_clk
      - ``core_clk``, south
      - 8.333 ns
-     - 5,347 clock pins behind ``u_core_occ``: 5,327 flip-flops and the 20
+     - 5,389 clock pins behind ``u_core_occ``: 5,369 flip-flops and the 20
        SRAM clock pins
-     - 0.470 ns, against the specification's 0.7 ns
+     - 0.479 ns, against the specification's 0.7 ns
    * - pkt_clk
      - ``pkt_clk``, west
      - 8.0 ns
      - 146 flip-flops behind ``u_pkt_occ``
-     - 0.138 ns, against the specification's 0.5 ns
+     - 0.111 ns, against the specification's 0.5 ns
    * - reg_clk
      - ``reg_clk``, south
      - 20 ns
      - 91 flip-flops of the register port, reg side
-     - 0.027 ns
+     - 0.017 ns
    * - scan_clk
      - ``scan_clk``, south
      - 40 ns
@@ -371,7 +362,7 @@ insertion limit, controller included, is 3.0 ns on core_clk and 2.7 ns on
 pkt_clk at the slow corner. The table is printed by
 ``scripts/pin_table.tcl`` after the pin table.
 
-.. list-table:: Clock insertion delay, func mode
+.. list-table:: Clock insertion delay, func mode, release 1.1
    :header-rows: 1
 
    * - Clock
@@ -410,12 +401,14 @@ pkt_clk at the slow corner. The table is printed by
      - 0.344
      - 0.371
 
-Release 1.0 (commit 3f386fb) gave core_clk 2.262, 2.537 and 2.971 ns at
-the slow corner and 0.972, 1.108 and 1.322 ns at the fast one; pkt_clk
-1.672, 1.741 and 1.990 ns, and 0.663, 0.717 and 0.849 ns (earliest, mean,
-latest). A chip top balanced to release 1.0 must be balanced again: the
-core_clk mean moved 0.071 ns earlier at the slow corner and pkt_clk 0.163 ns
-later.
+Release 1.2 kept this tree, and its latest arrivals at the slow corner are
+2.854 ns on core_clk and 2.158 ns on pkt_clk. Release 1.1's core_clk mean was
+0.071 ns earlier and its pkt_clk mean 0.163 ns later than release 1.0's at
+the slow corner, so a chip top balanced to release 1.0 was balanced again.
+Release 1.3's trees are built anew, and a chip top is balanced again to the
+figures of its release run. In the first build of release 1.3 (commit
+4e567cd) the latest arrivals at the slow corner are 2.869 ns on core_clk and
+2.160 ns on pkt_clk, with skews of 0.487 ns and 0.163 ns.
 
 In capture the core and pkt trees carry the same paths as in functional
 mode. In shift scan_clk leaves each controller into its tree, so it arrives
@@ -475,12 +468,21 @@ clock domain only, so no chain needs a lockup latch. Chain *i* runs from
    * - Chain
      - Domain
      - Flip-flops
-   * - 0, 2, 4
+   * - 0
      - core_clk
-     - 887 each
-   * - 1, 3, 5
+     - 906
+   * - 1
      - core_clk
-     - 888 each
+     - 893
+   * - 2
+     - core_clk
+     - 902
+   * - 3, 4
+     - core_clk
+     - 889 each
+   * - 5
+     - core_clk
+     - 890
    * - 6
      - pkt_clk
      - 146
@@ -488,8 +490,11 @@ clock domain only, so no chain needs a lockup latch. Chain *i* runs from
      - reg_clk
      - 91
 
-The chain lengths are those that the flow's chain report gives for the
-placed database of the final run.
+The chain lengths are release 1.2's, with the 34 flip-flops of its ECO in
+chains 0 to 5. Release 1.1 had 889 flip-flops in each of chains 0 to 4 and
+890 in chain 5. Release 1.3's chain stage balances the chains again (894
+flip-flops in chain 0 and 895 in chains 1 to 5 in its first build), and its
+spare flip-flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -551,18 +556,17 @@ the block needs one supply pair only.
 
 The specification holds the static IR drop of each rail to 3%. This is the
 block's share only. It is measured from the TopMetal1 pins with the supply
-taken as ideal there, and the drop in the chip's grid above adds to it. The release run
-of release 1.1 gives 0.13% on VDD and 0.14% on VSS (1.63 mV) at the
-workload's power of 64.011 mW at the typical corner (release 1.0: 0.172%,
-2.06 mV, at 83.00 mW). The supply pins are 39 VDD and 39 VSS straps in
-release 1.1. The chip's own drop down to the TopMetal1 straps must be
-budgeted on top.
+taken as ideal there, and the drop in the chip's grid above adds to it. The
+release run of release 1.2 gives 0.13% (1.58 mV) at the workload's power of
+64.297 mW at the typical corner, and that of release 1.1 0.13% on VDD and
+0.14% on VSS (1.63 mV) at 64.011 mW. The chip's own drop down to the
+TopMetal1 straps must be budgeted on top.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views into ``build/handoff/`` from the
-final database. They are the GDS, the scan-inserted netlist with and
+``make handoff`` builds the hand-off views into ``build/handoff-flow/`` from
+the final database. They are the GDS, the scan-inserted netlist with and
 without supply pins, the LEF abstract, a Liberty model for each corner
 (slow, typical, fast) and mode, the SPEF of each corner and an SDC for each
 corner and mode. The GDS holds the filler cells of the rows and no metal or
@@ -613,11 +617,8 @@ and the model writer sets the port loads aside, so figures taken after it in
 the same session lost the wiring of the output port nets (up to 0.060 ns on
 ``cpu_rdata`` at the slow corner). In the release run of release 1.1 the
 largest difference was 4.3 ps at the slow corner, 2.0 ps at the typical and
-1.3 ps at the fast one, in every mode. The release 1.0 run
-compared its models with figures taken in the model's session; its output
-differences (up to 29 ps, the largest on ``cpu_rdata``) have the sign that
-the lost wiring gives, but its layout was not checked again.
-The model holds nominal delays, since its writer sets the timing
+1.3 ps at the fast one, in every mode, and in that of release 1.2 the
+largest was 4.3 ps as well. The model holds nominal delays, since its writer sets the timing
 derates aside. Each model is written in an OpenROAD session of its own, with
 only its corner's Liberty and SPEF loaded, so that the fast model carries
 the fast corner's clock-to-output delays and no slow ones. The chip's own derate covers the clock-to-output arcs but not
@@ -628,12 +629,113 @@ allow for it. The reset pins, and the scan ports in func and
 capture, are bounded by maximum delays that the model turns into checks
 against the clock pin, so they are not compared.
 
+Metal-only changes
+------------------
+
+From release 1.3 the block carries spare cells, so that a change after
+tape-out can be made in the metal layers alone. The specification's spare
+cells section gives the field in full. A change uses the spares as follows.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare cells stand in 70 groups on a grid of at most 200 um pitch over
+every standard-cell region: the north and south bands, the spine, the east
+areas beside the context rows and the store-row channels. In the placement
+of the build of commit 4e567cd every standard cell lies within 142.5 um of a group.
+Each group holds a scan flip-flop (``sg13g2_sdfrbpq_1``), a
+``sg13g2_buf_4``, a ``sg13g2_mux2_1``, a ``sg13g2_xor2_1``, two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one
+``sg13g2_a21oi_1`` and one ``sg13g2_o21ai_1``, and every second group a
+``sg13g2_slgcp_1`` clock gate. The cells are named
+``spare_<region>_<index>_<function>`` and found by the prefix of the name,
+for example ``get_cells spare_easta_3_*`` for one group and ``get_cells
+spare_*_sdff`` for every spare flip-flop. The regions are ``north``,
+``south``, ``spine``, ``easta``, ``eastb``, ``channelwa``, ``channelwb``,
+``channelea`` and ``channeleb``. Every spare cell is powered and has its
+inputs tied and its outputs open.
+
+A cell taken into use is renamed without the ``spare_`` prefix. The
+project's checks treat every ``spare_`` cell as unused: the floorplan check
+requires a spare flip-flop to be tied off and outside the chains, the buffer
+breakdown fails on a spare output that drives a net, and the clock report
+leaves spare cells out of its sinks. The logic cells, the buffer and their
+ties are don't-touch in the block's database, and the change clears that
+flag on the cells and nets that it edits.
+
+Logic cells and buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The inputs of a spare logic cell or buffer are tied low through the group's
+ties ``tielo_0`` to ``tielo_2``. To give a spare gate its inputs, the change
+cuts each input's connection to its tie and routes the new net to the pin.
+The other loads of that tie stay tied. The output is routed to its new loads.
+The ``sg13g2_buf_4`` can drive a long wire of the change, or serve as a clock
+buffer under the rule below.
+
+Flip-flops and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop has D, SCD, SCE and CLK tied low through ``tielo_3`` and
+RESET_B tied high through ``tiehi``. Its D input takes its new net as a gate
+input does. It is unclocked, so it gets its clock from the change. Its clock pin hangs on a core_clk leaf net that has room,
+fewer than eight loads, near its group, and it then arrives with that leaf's
+other sinks. A register that must be reset takes RESET_B from the reset net
+of its domain. Otherwise RESET_B stays on the tie.
+
+A spare clock gate, or the spare buffer used as a clock buffer, adds a stage.
+Hung on a leaf it would arrive one stage after every other sink, and the
+tree has little insertion delay to give (release 1.2: 0.146 ns under the
+3.0 ns limit). Such a cell therefore hangs on a net one level above the
+leaves, a net that drives leaf buffers or leaf gates, and its output becomes
+a new leaf level with the others. A spare gate's SCE is connected to
+``scan_en``, the test enable of the functional gates, so that shift clocks
+the flip-flops behind it.
+
+``make clock-report`` counts the room for each group, in the functional
+mode report, under "Spare groups against core_clk nets with room". For each
+group it gives the leaf nets and the nets one level above the leaves that
+have fewer than eight loads and a pin within 200 um of the group's centre,
+and it fails when a group has no net one level above with room. A change
+takes room from the nets it uses, so the report is read again before the
+next change, and the clock report, skew and timing are run again after it.
+
+Scan chains
+~~~~~~~~~~~
+
+Spare flip-flops are in no scan chain, so the field adds no scan length. A
+flip-flop taken into use stays outside the chains unless the change also
+reroutes a chain. Left outside, it is not a scan flip-flop. In shift it
+loads its D input at every scan_clk edge, so the tester can neither load nor
+read it, the test patterns must treat its output as unknown, and the logic
+that only it observes or controls is not tested.
+
+To put it in a chain, the change cuts one scan connection between two
+flip-flops of the nearest chain of its own clock domain (chains 0 to 5 for
+core_clk, never after a synchronizer's first stage), routes the first
+flip-flop's output to the new SCD and the new Q to the second flip-flop's
+SCD, and connects SCE to ``scan_en``. That chain then grows by one
+flip-flop, and the chain lengths, the scan flush and the tester's patterns
+change with it.
+
+Ties
+~~~~
+
+Each tie drives at most eight loads, the kit's fanout limit. The design's
+own ties (``tie_shared_<n>``) already carry up to eight, so a change never
+adds a load to a tie without counting its loads first. A constant for a
+change comes from a tie with room: the group's ``tiehi`` has one load, its
+``tielo_3`` four or seven, its ``tielo_2`` six, and any tie loses a load for
+every input that a change cuts from it. The buffer breakdown
+(``make buffer-breakdown``) gives the loads of every tie and fails on a tie
+with more than eight.
+
 Open items
 ----------
 
-The block is signed off by the release run of commit 0d7b597 (release 1.1),
-as release 1.0 was by that of commit 3f386fb. The following items are open
-or known.
+Release 1.2 is signed off by the release run of commit 0a34cfe, as release
+1.1 was by that of commit 0d7b597. Release 1.3 is not yet signed off. The
+following items are open or known.
 
 .. list-table::
    :header-rows: 1
@@ -642,37 +744,21 @@ or known.
      - State
    * - routing repeatability
      - Detailed routing does not repeat exactly at the pinned eight threads,
-       so two runs of one commit give different routes and setup figures
-       (+0.540 and +0.550 ns in the two clones of the release run of
-       release 1.0). The release run of release 1.1 repeated its record
-       run's route (the same setup, hold, power and wire length, and a
-       byte-identical layout picture), but one repeat is no proof. The
-       views of a release are those that its release run built; ``make
-       handoff`` on a new checkout of the same commit may build views of
-       another route, within the record's tolerance.
-   * - surviving mutants
-     - In the draw of release 1.1, survivor 1 (the abandoned register
-       access, survivor 2 of release 1.0) is equivalent at every port
-       (argument in the specification). Survivor 100 (98 of release 1.0) is
-       caught by the collision assertion and by the interpreter's unit
-       bench, which checks the macro ports, and is open at the block's
-       ports. Survivor 99, the lost reset of ``u_rx_a.mapped_valid_q``, is
-       argued harmless at every port, not proved.
+       so two runs of one commit can give different routes and setup
+       figures (+0.540 and +0.550 ns in the two clones of the release run
+       of release 1.0). Release 1.1's route has since come out the same in
+       four runs. The views of a release are those that its release run
+       built, and ``make handoff`` on a new checkout of the same commit may
+       build views of another route within the record's tolerance.
+   * - release 1.2 exceptions
+     - The ECO's ``[frozen]`` table names the removed cells, the renamed
+       registers and the one resized buffer of the route of release 1.1
+       that it ran on. A rebuild of release 1.2 on another route of release
+       1.1 may need other names.
    * - missing J1 marker
      - A frame without its J1 marker makes its V1 markers count as J1
        markers, so the STS-1 aligns to a wrong position until the next J1
        marker. The specification gives the J1 marker in every frame.
-   * - alignment lost between V1 and V2
-     - Release 1.1 decodes the V2 of an STS-1 that loses alignment in frame
-       0 after its V1 bytes and aligns again at the J1 of frame 1 with the
-       V1 from before the loss. Release 1.2 fixes it (see release 1.2
-       above).
-   * - release 1.2 exceptions
-     - The ECO's ``[frozen]`` table names the removed cells, the renamed
-       registers and the one resized buffer of the route of release 1.1
-       that it ran on, which every rebuild of release 1.1 so far has
-       repeated. An ECO on another route may remove or resize other cells,
-       which the table would then have to name.
    * - register read bound
      - One read in 16 cycles cannot be reached through the register port,
        whose handshake gives one in 35 core cycles. Reads at that rate run
@@ -686,8 +772,7 @@ or known.
    * - timing model derates
      - The Liberty models carry nominal delays. The chip top must derate the
        input arcs itself. The models agree with the routed block within
-       4.3 ps on outputs in the release run of release 1.1 (release 1.0's
-       comparison allowed 35 ps and read up to 29 ps).
+       4.3 ps on outputs in the release runs of releases 1.1 and 1.2.
    * - metal fill
      - The GDS holds no metal or active fill, and DRC ran without the
        density rules.

@@ -392,9 +392,8 @@ does not allow, completes alignment after column 1, and the receiver then
 drops V2 bytes that a per-tributary rule would decode.
 
 The reference model of the testbench has always applied the rule per
-tributary. Release 1.2's testbench, a patch on the locked one, adds the run
-``realign``, which drives both cases. Release 1.1 lacks the flag and fails
-that run.
+tributary. The testbench's eighth run, ``realign``, drives both cases.
+Release 1.1's RTL lacks the flag and fails that run.
 
 Justification and the V5 map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1159,20 +1158,28 @@ Sizes
    * - standard cells, planned
      - 0.55 mm2
      - 30,000 cells at about 18 um2, the estimate that set the outline
-   * - standard cells, measured
-     - 0.681 mm2
-     - 36,545 placed cells at 18.6 um2 on average
+   * - standard cells, release 1.2
+     - 0.682 mm2
+     - 681,752 um2 in 35,580 placed cells, 19.2 um2 on average (release
+       run of commit 0a34cfe)
+   * - standard cells, release 1.3
+     - 0.650 mm2
+     - 650,314 um2 with 15,431 um2 of spare cells (routed layout of the
+       build of commit 4e567cd; 559,011 um2 when placed and chained)
    * - core area
      - 3.72 mm2
      - (1.382 + 0.55) / 0.52
-   * - core outline
+   * - core outline, planned
      - 2,361 x 1,574 um
      - 3:2
+   * - core outline, fixed
+     - 2,351.04 x 1,568.70 um
+     - release 1.1's core, set in the flow settings from release 1.3 on
    * - store row
      - 2,256.5 um
      - three 685.49 um macros and two 100 um channels
    * - store row to core edge
-     - 52 um on each side
+     - 52 um on each side, 47.5 um in the fixed core
      - (2,361 - 2,256.5) / 2
    * - macro rows, height
      - 879 um
@@ -1181,21 +1188,23 @@ Sizes
      - 695 um
      - 1,574 - 879
 
-The measured figures come from the routed layouts of the runs of commits
-673cb5a and dc4c4b2 from a clean checkout, which agree in these counts. Synthesis gives 25,357 cells, of which 23,052
-are logic, with ``VT_GROUPS`` at 84. Scan insertion, the clock trees and
-timing repair bring the layout to 36,545 cells, 44% more than synthesis and
-22% more than the plan. The routed utilization is (1.382 + 0.681) / 3.705 =
-55.7%, against the 52% planned.
+Release 1.2's figures come from its release run, on release 1.1's routed
+layout with the ECO brought in. Synthesis of the patched sources gives
+23,964 cells, of which 21,898 are logic, with ``VT_GROUPS`` at 84. Scan
+insertion, the clock trees, timing repair and the ECO bring the layout to
+35,580 cells, 48% more than synthesis and 19% more than the plan. The routed
+utilization is (1.382 + 0.682) / 3.688 = 56.0%, against the 52% planned.
+Release 1.1 had 35,132 cells and 675,942 um2 (55.8%).
 
-Outside the macros the core has 2.33 mm2, of which the placed cells take
-about 29%. Local density is therefore low, and the channels and bands
+Outside the macros the core has 2.31 mm2, of which release 1.2's cells take
+about 30%. Local density is therefore low, and the channels and bands
 have room for the capture flip-flops and the buffering of long wires. The
-outline is fixed from the first synthesis count and joins the limits at RTL
-freeze. Below about 0.42 mm2 of cells the core is narrower than a store row
-with 100 um channels and 10 um to each edge. The channels then narrow, to no
-less than 60 um, before the core grows wider than 3:2. Channels of 40 um
-have failed global route with ten SRAMs on this kit.
+outline was fixed from the first synthesis count and joined the limits at
+RTL freeze. Release 1.1's core came from its cell area at 52% and 3:2.
+From release 1.3 the flow sets that core directly instead of deriving it
+from the cell area, so that every release keeps the same die. The store
+rows keep their channels of about 100 um. Channels of 40 um have failed
+global route with ten SRAMs on this kit.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1237,8 +1246,8 @@ Macro placement
      - receiver A, interpreter A
      -
 
-The macros of each store row sit at 52, 837.5 and 1,623 um from the west core
-edge, with the two 100 um channels between them. The connection and state
+The macros of each store row sit at 47.5, 832.8 and 1,618.1 um from the
+west core edge, with the two 100 um channels between them. The connection and state
 memories take the middle of the store rows, so the generator reads its own
 two memories and the four store macros within the spine. Each context row is placed
 back to back with its store row, 20 um apart, since neither has pins on the
@@ -1591,3 +1600,347 @@ chip.
 The static drop limit is 3% per rail at the workload's power, fed from the
 TopMetal1 pins. It is this block's share, because the drop in the chip's
 grid above adds to it.
+
+Tie cells
+~~~~~~~~~
+
+The kit has no flip-flop without a reset, so a register without one is
+mapped to a reset flip-flop with RESET_B tied high. The unused SRAM pins are
+tied too: the BIST inputs, the read port's write data and mask, the write
+port's read enable and both delay pins. In release 1.2 each of these loads
+had a tie cell of its own.
+
+.. list-table:: Tied loads on the final database of release 1.2
+   :header-rows: 1
+
+   * - Loads
+     - Pins
+   * - flip-flop RESET_B
+     - 2,765 (``sg13g2_sdfrbpq_1`` 2,731, ``sg13g2_sdfrbpq_2`` 34)
+   * - other flip-flop pins
+     - 6, all D
+   * - clock gate SCE
+     - 2
+   * - SRAM BIST inputs (``A_BIST_*``, ``B_BIST_*``)
+     - 1,432 (address 180, mask 576, data 576, clock, enables and write
+       enable 100)
+   * - SRAM port A
+     - 186 (``A_BM`` 144, ``A_DIN`` 22, ``A_REN`` 10, ``A_DLY`` 10)
+   * - SRAM port B
+     - 596 (``B_BM`` 288, ``B_DIN`` 288, ``B_WEN`` 10, ``B_DLY`` 10)
+   * - all
+     - 4,987
+
+The floorplan stage gives every tied pin a tie of its own, so that global
+placement sets each load where its logic wants it. At the start of detailed
+placement the ties are shared out, at most eight loads to a tie, which is
+the kit's fanout limit.
+
+* Loads on standard cells are clustered. The load with the fewest neighbours within
+  50 um starts a cluster and takes its nearest free neighbours while the
+  cluster's bounding box stays within 50 um in x and in y. The tie is
+  placed at the centre of its loads.
+* The constant pins of an SRAM are taken in pin order along its pin edge,
+  eight at a time. Their tie is placed in the first free row facing that
+  edge, beyond the halo.
+* A tie that drives a port stays as it is.
+
+The legalizer then places the ties with the other cells. A tie is a
+constant, so its net joins no timing path, and only the wire and electrical
+limits apply to it. In the build of commit 4e567cd the
+function's 4,987 loads share 782 ties, 6.4 loads to a tie on average. The
+spare groups have ties of their own (see spare cells). The buffer breakdown
+gives the ties and the loads per tie against release 1.2, and it fails on a
+tie with more than eight loads.
+
+Placement repair
+~~~~~~~~~~~~~~~~
+
+Release 1.2's layout holds 3,747 buffers named ``place<n>``. They come from
+timing-driven global placement, which kept the buffers of its virtual
+repair. Most of them were inserted at its first timing pass, at an overflow
+of 0.53, when the cells were still far from their places. The table
+classifies them by the net that each buffer tree serves. A net of *n* sinks
+needs at least ceil((*n* - 8) / 7) buffers for the fanout limit alone.
+
+.. list-table:: Placement repair buffers of release 1.2
+   :header-rows: 1
+
+   * - Class
+     - Trees
+     - Buffers
+     - Nets
+   * - wire
+     - 1,342
+     - 1,532
+     - a median of 2 sinks, a median 7 um apart once placed
+   * - fanout
+     - 555
+     - 1,694
+     - 1,482 of the buffers are the fanout minimum. Trees driven by gates
+       hold 1,441 buffers, and trees driven by flip-flops 253.
+   * - fanout and wire
+     - 67
+     - 521
+     - 294 of the buffers are the fanout minimum, and the trees span 1.4 to
+       3.0 mm
+
+Global placement now keeps none of the resizer's changes
+(``-keep_resize_below_overflow 0``), and the electrical repair of detailed
+placement buffers the placed netlist instead. It adds 2,785 buffers in
+1,016 nets in the build of commit 4e567cd. The synthesized netlist's own 1,826
+``sg13g2_buf_1`` have been removed at the scan stage since release 1.0, so
+that class needs no fix. No register is duplicated to save buffers. A net of
+64 loads needs eight leaf buffers however it is split, and each copy adds a
+scan flip-flop of 63.5 um2, so a copy is made only where a timing report asks
+for one.
+
+The ECO stage counts fanout as sign-off does, without the antenna diodes, and
+takes the diodes off their nets while its electrical repair runs. The timer
+counts a diode as a load, and for that reason release 1.2's ECO added 67
+repair buffers on nets that sign-off passes.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries a field of spare cells for the metal-only changes that
+follow a tape-out. Groups of spare cells stand on a grid over every
+standard-cell region. Each region is taken from the rows, since rows of equal
+extent stacked one above the other make a rectangle. A region gets the fewest
+groups that keep the pitch at most 200 um and put every point of the region
+within 150 um of a group. A region only one group high has no upright pitch.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Region
+     - Name
+     - Size
+     - Groups
+   * - north band
+     - ``north``
+     - 2,351 x 151 um
+     - 12
+   * - spine
+     - ``spine``
+     - 2,351 x 302 um
+     - 12 x 2
+   * - south band
+     - ``south``
+     - 2,351 x 151 um
+     - 12
+   * - east areas beside the context rows, A and B
+     - ``easta``, ``eastb``
+     - 1,105 x 242 um, 1,105 x 238 um
+     - 7 each
+   * - west channels, A and B
+     - ``channelwa``, ``channelwb``
+     - 80 x 484 um, 80 x 480 um
+     - 3 each
+   * - east channels, A and B
+     - ``channelea``, ``channeleb``
+     - 80 x 242 um
+     - 1 each
+   * - all
+     -
+     -
+     - 70
+
+The plan estimated about 55 groups from the area of the rows. The bands and
+the spine are narrower than two pitches, but each takes whole rows of groups
+at a pitch of 200 um along 2,351 um, so the field has 70. Each group is placed
+in the free two-row place nearest its grid point. Groups keep off the rows
+at the macros' pin edges (25 um beyond the halo), the core edge (15 um, and
+30 um on the west, where the scan clock strip runs), the core clock trunk in
+the east channel of store row B (7 um either side of its centre line), the
+strips of the packet stages, the packet trunk along the middle of the spine
+(12 um either side) and the two clock controllers. The groups are placed
+fixed (FIRM) before legalization, so the legalizer places the other cells
+around them. In the build of commit 4e567cd every standard cell
+lies within 142.5 um of a group.
+
+A group is two rows high and 31.2 um wide. It holds the functions that a
+metal-only change needs most, taken from the netlist's own mix.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Row
+     - Cell
+     - Function in the name
+   * - lower
+     - ``sg13g2_sdfrbpq_1``, the flip-flop that scan insertion uses
+     - ``sdff``
+   * - lower
+     - ``sg13g2_buf_4``, for a long wire or a new clock buffer
+     - ``buf4``
+   * - lower
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - ``mux2``, ``xor2``
+   * - lower
+     - ``sg13g2_tiehi``
+     - ``tiehi``
+   * - upper
+     - ``sg13g2_slgcp_1`` clock gate, in every second group (35 of 70)
+     - ``icg``
+   * - upper
+     - two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+       ``sg13g2_inv_1``
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+       ``inv_1``
+   * - upper
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - ``aoi21``, ``oai21``
+   * - upper
+     - four ``sg13g2_tielo``
+     - ``tielo_0`` to ``tielo_3``
+
+Each cell is named ``spare_<region>_<index>_<function>``, for example
+``spare_spine_1_sdff``. The index counts from 1 within each region, from west
+to east, and from south to north where groups share a column. A change finds
+a group's cells by the prefix of its names.
+
+Every input of a spare cell is tied through the group's own ties, eight loads
+at most to each, and every output is left open.
+
+.. list-table:: Ties of a spare group
+   :header-rows: 1
+
+   * - Tie
+     - Loads
+   * - ``tiehi``
+     - RESET_B of the flip-flop
+   * - ``tielo_3``
+     - D, SCD, SCE and CLK of the flip-flop, and GATE, SCE and CLK of the
+       clock gate where the group has one
+   * - ``tielo_0`` to ``tielo_2``
+     - the 22 inputs of the logic cells and the buffer, eight, eight and six
+
+A spare flip-flop is in no scan chain and its clock pin is tied low. It adds
+no length to a chain and no load to a clock tree, and it takes no clock
+power. A change that uses one brings it its clock, and a chain position if
+it needs one, by metal. The integration notes give the rules for both.
+
+The logic cells, the buffer and their ties are don't-touch, so repair leaves
+them alone. The flip-flop, the clock gate and their ties are not, because a
+don't-touch flip-flop stops the tree builder. The chain and clock tree
+stages leave them out by their names instead. The spare cells get their supply connections
+before don't-touch is set, since ``global_connect`` skips don't-touch cells.
+
+The field takes 15,431 um2, about
+205 um2 a group and 236 um2 with the clock gate. The plan estimated 11,300
+um2 for 55 groups with about three ties each. A group needs five at eight
+loads a tie: three for the 22 inputs of its logic cells, one for the inputs
+of its flip-flop and clock gate, and the tie-high cell for RESET_B. The field
+holds 70 spare flip-flops, against the 34 that release 1.2's fix needed.
+
+A spare flip-flop hung on a leaf of the core clock tree arrives with that
+leaf's other sinks. A spare clock gate or buffer hung on a leaf would add a
+stage below every other sink, and release 1.2's tree had only 0.146 ns of
+insertion delay left under 3.0 ns. Such a cell therefore hangs one level
+above the leaves and arrives level with them. For each group the clock
+report counts the core_clk leaf nets, and the nets one level above the
+leaves, that have a pin within 200 um of the group's centre and fewer than
+eight loads. It fails when a group has no such net one level above. The
+tree keeps such room: where a group has none after the builder and the gate
+moves, the nearest full net one level above the leaves within 200 um is
+split by a twin of its driver, which takes the half of its loads nearest the
+group, and the leaf trimming balances the result. The build of commit
+4e567cd split one net, for ``spare_north_12``, where every nearby net was a
+full bank clock of the add queue.
+
+Cell area
+~~~~~~~~~
+
+Release 1.3 recovers the area of the tie cells and of the placement repair
+buffers, and gives part of it to the spare cells. The goal is at most
+655,000 um2 of standard cells with the spare cells counted (figure
+``cell_area_um2``, a goal of the sign-off limits). Release 1.2 had 681,752
+um2 and release 1.1 675,942 um2. The plan starts from about 677,500 um2 for
+release 1.2's function built as release 1.1 was.
+
+.. list-table:: Standard-cell area (um2)
+   :header-rows: 1
+
+   * - Class
+     - Plan, change on the final layout
+     - Release 1.3 at placement
+     - Release 1.1 at placement
+     - Change at placement
+   * - tie cells
+     - about -31,000
+     - 5,675
+     - 36,121
+     - -30,446
+   * - buffers
+     - about -2,800
+     - 36,364
+     - 45,380
+     - -9,016
+   * - spare cells
+     - about +11,300
+     - 15,431
+     - 0
+     - +15,431
+   * - other cells
+     -
+     - 501,541
+     - 497,342
+     - +4,199
+   * - all
+     - about 655,000 in all
+     - 559,011
+     - 578,843
+     - -19,832
+
+The placement columns compare the placed and chained design of the first
+build of release 1.3 with release 1.1's at the same stage. The clock trees,
+hold repair and the ECO stage add the rest. From placement to its final
+layout release 1.1 grew by 97,099 um2, and the first build grew as much, to
+666,141 um2, over the goal. Most of that growth is the clock tree, whose
+builder takes ``sg13g2_buf_16`` for nearly every stage. A leaf drives six
+flip-flops within 100 um and at most two SRAM clock pins, so the leaf
+buffers that drive flip-flops only are given ``sg13g2_buf_8`` right after
+the builder runs, ahead of the tree's own balancing. On placement estimates
+the swap moved the latest core sink of release 1.2's tree by 5 ps, and
+``sg13g2_buf_4`` by 72 ps.
+
+.. list-table:: Standard-cell area on the routed layout (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3, build of 4e567cd
+     - Change
+   * - tie cells
+     - 36,194
+     - 5,675
+     - -30,518
+   * - repair buffers
+     - 43,404
+     - 37,883
+     - -5,521
+   * - clock tree buffers and delay cells
+     - 72,975
+     - 58,406
+     - -14,570
+   * - hold delay cells
+     - 12,835
+     - 15,999
+     - +3,164
+   * - spare cells
+     - 0
+     - 15,431
+     - +15,431
+   * - other logic
+     - 516,344
+     - 516,919
+     - +575
+   * - all
+     - 681,752
+     - 650,314
+     - -31,438
+
+The figures come from the buffer breakdown of release 1.2's final database
+and of the routed layout of the build of commit 4e567cd. The release figure
+comes from the release run of release 1.3, which has not been made.

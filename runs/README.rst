@@ -246,6 +246,16 @@ dash means the run did not reach that step.
      - 0
      - 681,752 um2 of cells, die 3,773,480 um2
 
+   * - `Release 1.3 first build <release_1.3_build.rst>`_ (commit 4e567cd)
+     - GDS, whole sign-off without ``--release``: 30 checks passed, record failed (rows of release 1.1); controller pulses with routed delays failed
+     - +0.370 ns
+     - +1.898 ns (flow report)
+     - 0
+     - +0.026 ns (capture)
+     - \-
+     - 0
+     - 650,314 um2 of cells, die 3,773,480 um2
+
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
 placement is ``placed.png``. The clock tree builds are in ``clock_tree.rst``.
@@ -256,3 +266,6 @@ same database, since sign-off gives one worst slack over all clocks; in the
 release 1.0 and 1.1 rows it is the worst pkt_clk path of sign-off's own
 setup report at the slow corner, and in the release 1.2 rows the flow's
 report of the ECO's final layout.
+
+The releases, with their commits and their targets against results, are
+listed in `Khamsin-VTX releases <releases.rst>`_.
