@@ -158,18 +158,20 @@ Release 1.3 build
 The first build of release 1.3 (commit 4e567cd, run record *Release 1.3:
 area recovery and spare cells, first build*) leaves these open:
 
-* core_clk setup is +0.370 ns in func and capture, under the +0.40 ns that
-  release 1.3 keeps. The worst path starts at a hold delay cell of 0.71 ns
+* core_clk setup is +0.370 ns in func and capture (+0.379 ns on the build of
+  28d651e), under the +0.40 ns that release 1.3 keeps. The worst path starts at a hold delay cell of 0.71 ns
   on ``u_interp_b/write_trib_q[5]`` and ends at ``u_es_hi_b/u_mem/A_MEN``.
   Four rounds of sizing on the extraction, in a trial of the ECO stage,
   gave +0.363, +0.390, +0.370 and +0.390 ns, so more rounds are not the fix.
 * The controller simulation with routed delays found a runt at the slow
   corner, since the merged scan select gate was placed in the spine. Commit
-  28d651e places it with the core controller; its routed check is not made.
+  28d651e places it with the core controller, and on its build the check
+  passes (scan_en at the core select 1.603 ns after the pin).
 * The field has 70 spare groups, not the plan's about 55, and takes 15,431
   um2, not 11,300, since the bands and the spine take whole rows of groups
-  at a 200 um pitch and each group needs five ties. The area goal holds
-  with 4,686 um2 to spare.
+  at a 200 um pitch and each group needs five ties. The area goal held
+  with 4,686 um2 to spare on the build of 4e567cd and with 136 um2 on that
+  of 28d651e, whose route added 4,550 um2 of buffers.
 * 782 shared ties against the plan's about 650: 104 ties drive one load,
   the reset-less registers that stand apart.
 * Hold repair adds 978 delay cells against 786 in release 1.2 (15,999 um2

@@ -171,7 +171,13 @@ Builds
      - +0.370 ns
      - +0.032 ns
      - 2.869 ns, 0.487 ns
-     - setup under +0.40 ns
+     - setup under +0.40 ns; runt in the controller simulation
+   * - and the scan select placed with the core controller (commit 28d651e)
+     - 654,864 um2
+     - +0.379 ns
+     - +0.050 ns
+     - 2.863 ns, 0.506 ns
+     - setup under +0.40 ns; area 136 um2 under the goal
 
 The setup figures come from the flow's final report with extracted
 parasitics at the slow corner. The last build misses the +0.40 ns that
@@ -281,4 +287,23 @@ The own scripts beside it:
   of that flow the gate stands at (1,539, 41) um after detailed placement;
   its routed check has not been made.
 
-What was not done: the record run (``--record``) and the release run.
+Build of commit 28d651e
+-----------------------
+
+The flow of commit 28d651e was built from global placement on (its earlier
+stages equal those of 4e567cd) and checked by hand, without a sign-off run.
+The scan select gate stands at (1,539, 41) um. The controller simulation
+with routed delays passes at both corners::
+
+  scan_en reaches the select 1.603 ns (fall) and 1.844 ns (rise) after the pin, ...
+  controller_sdf: PASS
+
+The clock report in func mode passes (core_clk 2.863 ns latest, skew 0.506
+ns; pkt_clk 2.134 ns, skew 0.213 ns; every spare group with room). The
+flow's final report gives core_clk setup +0.379 ns and hold +0.050 ns at
+the fast corner. Its standard-cell area is 654,864 um2, 136 um2 under the
+goal: the new route added 4,550 um2 of buffers over the build of 4e567cd,
+so the margin does not survive a route that differs by that much.
+
+What was not done: the sign-off run of the build of 28d651e, the record run
+(``--record``) and the release run.

@@ -49,7 +49,7 @@ not a release run. Releases 1.1 and 1.0, with the full table, are in
 | Size | about 30,000 cells as placed | 31,991 placed (fill left out), 23,964 synthesized | 35,580 placed, 23,964 synthesized |
 | Clock controllers, routed delays | two pulses per trigger, no runt | fails at the slow corner: scan_en reaches the core select 3.0 ns after its pin (1.05 ns in release 1.2), so one trigger lets a runt through (open) | pass |
 | Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 2.8 ps | pass, largest difference 4.3 ps |
-| Continuous integration | 20 minutes | 1,319 s, 10 of 10 passed (`.ci/run` on a clone of 0247279, beside the sign-off run and a flow run; over the target) | 1,174 s |
+| Continuous integration | 20 minutes | 899 s, 10 of 10 passed (`.ci/run` on a clone of 28d651e, beside a flow run) | 1,174 s |
 | Bench runs | 40 s | 134 s for the eight runs (missed; the bench is locked) | 136 s (missed) |
 
 ## Status
@@ -84,11 +84,15 @@ Open:
 - core_clk setup is +0.370 ns, under the +0.40 ns that release 1.3 keeps in
   func and capture. Four rounds of sizing on the extraction did not pass
   +0.39 ns.
-- The controller simulation with routed delays finds a runt at the slow
+- The controller simulation with routed delays found a runt at the slow
   corner on the build of 4e567cd, because the merged scan select gate of
   the two controllers was placed in the spine. Commit 28d651e places the
-  gate with the core controller; its routed check is not yet made.
+  gate with the core controller; on its build the check passes, setup is
+  +0.379 ns and the cell area 654,864 um2, 136 um2 under the goal (no
+  sign-off run yet).
 - The record rows of release 1.3, and the release run itself.
+- Continuous integration: `.ci/run` on a clone of 28d651e passed 10 of 10
+  in 899 s, beside a flow run.
 
 The specification's floorplan and clocking section gives the tie cells,
 spare cells and area budget, and the integration notes say how a metal-only
