@@ -1,6 +1,14 @@
 include = "signoff/khamsin_vtx.limits.toml"
 design = "design.json"
 
+# The gate-level runs of the final netlist come close to the command's 20-minute time-out: the
+# slowest, test=pointer_events, took 1,143 s of processor time in the sign-off run of the build
+# of 43bcb65, within 5% of the limit. The final netlist's simulation is ten to thirteen times
+# slower than the synthesized one's (clock tree, repair and hold buffers, scan enable tree, ties),
+# and the run record of release 1.2 chose this factor for a run within 10% of the limit. No run is
+# shortened or dropped.
+patience = 1.5
+
 [vars]
 flow = "flow"
 stage = "6_final"
