@@ -253,6 +253,33 @@ proc spare_groups {} {
   return $groups
 }
 
+# distance from a group centre to the nearest cell of the function
+# Spares, ties, taps, fill, decaps, antenna diodes and macros are not counted.
+proc function_points {} {
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [plain_name $inst]]
+        || [regexp {fill|decap|tap|tie|antenna} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2 / $um}] \
+      [expr {([$box yMin] + [$box yMax]) / 2 / $um}]]
+  }
+  return $points
+}
+
+proc nearest_point {points x y} {
+  set nearest 1e9
+  foreach point $points {
+    lassign $point px py
+    set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
+  }
+  return $nearest
+}
+
 proc is_clock_sink {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -375,12 +402,17 @@ if {$mode eq "func"} {
   puts $output "the tree is every net below u_core_occ/u_out_mux/u_cell through buffers, delay cells and clock gates,"
   puts $output [format "trunk included: %d nets, %d of %d leaf nets and %d of %d nets one level above with room)" \
     [dict size $load_count] [llength $leaves_with_room] [dict size $leaf_nets] [llength $above_with_room] $above_total]
-  puts $output [format "%-24s %-10s %8s %8s %10s %11s" group region x_um y_um leaf_nets above_nets]
+  puts $output "(nearest_cell_um: distance to the centre of the nearest cell of the function, which leaves out"
+  puts $output "spares, ties, taps, fill, decaps, antenna diodes and macros)"
+  puts $output [format "%-24s %-10s %8s %8s %10s %11s %16s" group region x_um y_um leaf_nets above_nets \
+    nearest_cell_um]
+  set function [function_points]
   foreach group [lsort -dictionary [dict keys $spares]] {
     lassign [dict get $spares $group] region x y
     set leaves [nets_near $leaves_with_room $points $x $y $spare_reach]
     set above [nets_near $above_with_room $points $x $y $spare_reach]
-    puts $output [format "%-24s %-10s %8.1f %8.1f %10d %11d" $group $region $x $y $leaves $above]
+    puts $output [format "%-24s %-10s %8.1f %8.1f %10d %11d %16.1f" $group $region $x $y $leaves $above \
+      [nearest_point $function $x $y]]
     if {$above == 0 && $leaves == 0} {
       lappend failures [format "spare group %s: no core_clk leaf or level-above net with room within %.0f um" \
         $group $spare_reach]
