@@ -183,8 +183,16 @@ handover and the scan_en budget*) leaves these open:
   level above within 200 um, so the clock report fails in func mode. Since
   placement no longer inflates cells for routability, the logic leaves
   those ends of the bands, and the tree has no net there to keep room on.
-  The build of 4e567cd, with routability-driven placement, had room at
-  every group.
+  The clock report gives the distance to the nearest cell of the function:
+  222 to 410 um for six of the groups, so that no cell has one of them as
+  its nearest group, and 112.7 um for ``spare_easta_7``. The build of
+  4e567cd, with routability-driven placement, had room at every group. No
+  fix has been run. Three were weighed and not tried. A lower density
+  target spreads cells around where their nets pull them, and no net pulls
+  towards the bands' east ends. Routability-driven placement diverged on
+  this netlist in five variants. Hanging those groups' spare flip-flops on
+  the tree goes against the plan's tied clock pins, and adds sinks up to
+  400 um beyond the nearest leaf to a tree with 0.17 ns of insertion left.
 * The flow's ECO stage counts scan_en's paths to the select latches, which
   the timer measures against the edge that opens each latch: 0.000 ns with
   time borrowed on the build of 1c13cd5 and +0.35 ns on that of 43bcb65.
@@ -203,8 +211,9 @@ handover and the scan_en budget*) leaves these open:
   drive one load, the reset-less registers that stand apart.
 * The slowest gate-level run took 1,143 s of the command's 20-minute limit
   (``test=pointer_events`` on the final netlist, in the sign-off run of the
-  build of 43bcb65 beside a CI rehearsal), within 5% of the limit. No
-  patience is set.
+  build of 43bcb65 beside a CI rehearsal), within 5% of the limit. The
+  sign-off configuration now sets ``patience = 1.5``, the factor that the
+  run record of release 1.2 chose for this case; no run is shortened.
 * The sign-off run of that build failed the clocks check on the select
   latches' port skew in shift before they were listed as offset registers
   (commit cf2fba5); only ``--only clocks`` has run since.
