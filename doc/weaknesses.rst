@@ -16,10 +16,12 @@ Bench run time
 The top-level testbench is aimed at 40 s for all its runs and misses it. Its
 eight runs took 136 s in the release run of release 1.2, and release 1.1's
 seven runs 128 s in the same run, 107 s in release 1.1's own release run and
-76 s in release 1.0's. About 60% of it is bring-up, since three equal
-pointers must be accepted before a slot is in service, and the kit's clock
-gate model slows the simulation of the gated design. The testbench is
-locked, so the time stands.
+76 s in release 1.0's. The head's ten runs took 138 s in the sign-off run
+of commit e9c73ce. About 60% of it is bring-up, since three equal pointers
+must be accepted before a slot is in service, and the kit's clock gate model
+slows the simulation of the gated design. The lock held the testbench up to
+the head's mends, which added two runs and changed no other check, so the
+time stands.
 
 The gate-level runs of the testbench took up to 1,039 s of processor time
 each in the record run of commit 0eae8d3, against the command's limit of 20
@@ -27,7 +29,9 @@ minutes. In the release run of release 1.2 the slowest run on the final
 netlist took 972 s in the ECO's configuration and 904 s in release 1.1's
 (``test=pointer_events`` in both), and ``test=realign`` at most 360 s. In a
 record run beside two other flows one run went past the limit. The slowest
-run keeps about a quarter of the limit, so no ``patience`` is set and no
+run came within 5% of the limit in the sign-off run of the build of
+43bcb65 (1,143 s), so the configuration sets ``patience = 1.5``; in the
+sign-off run of commit e9c73ce the slowest took 983 s of the 1,800 s. No
 run is shortened.
 
 Surviving mutants

@@ -276,12 +276,21 @@ dash means the run did not reach that step.
    * - `Slot re-centring, build of 43bcb65 <recentre_handover.rst>`_
      - GDS, whole sign-off with ``--record`` (build of the flow of commit 43bcb65): 29 checks passed, clocks failed on the select latches' port skew (listed in cf2fba5, then ``--only clocks`` 27 of 27), record rows written
      - +0.441 ns (+0.227 ns in shift, scan_en to a select latch)
-     - +1.857 ns (flow report)
+     - +2.028 ns (flow report)
      - 0
      - +0.017 ns (capture)
      - 0 (trial)
      - 0
      - 646,286 um2 of cells, die 3,773,480 um2
+   * - `Slot re-centring, sign-off of commit e9c73ce <recentre_handover.rst>`_
+     - GDS, whole sign-off on the same build (flow inputs equal): SIGNOFF PASS, 31 checks; own clock report failed on seven spare groups
+     - +0.441 ns (+0.227 ns in shift, scan_en to a select latch)
+     - +2.028 ns (flow report)
+     - 0
+     - +0.017 ns (capture)
+     - 0 (trial)
+     - 0
+     - 646,378 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -12,7 +12,7 @@ own clock. The block is one flat level, `khamsin_vtx`, in IHP SG13G2 at
 120 MHz, with ten two-port SRAMs, three functional clocks and the modes
 func, shift and capture.
 
-![Head: routed layout of the build of commit 43bcb65, spare groups marked](runs/release_1.3.png)
+![Head: routed layout of the build of the flow of commit 43bcb65 (signed off at e9c73ce), spare groups marked](runs/release_1.3.png)
 
 
 ## Targets and results
@@ -20,27 +20,28 @@ func, shift and capture.
 Release 1.2 is commit 0a34cfe and is signed off. Its figures come from its
 release run ([Release 1.2: release run of commit 0a34cfe](runs/release_1.2.rst)).
 The head is release 1.3's work with the slot re-centring and the
-controllers' handover mended, and is not signed off. Its figures come from
-`make signoff SIGNOFF_ARGS=--record` on the build of commit 43bcb65 in a
-clone with the lock beside it, which is not a release run
-([Slot re-centring, controller handover and the scan_en budget](runs/recentre_handover.rst)).
-Releases 1.1 and 1.0, with the full table, are in
-[Khamsin-VTX releases](runs/releases.rst).
+controllers' handover mended. Its figures come from `make signoff` on
+commit e9c73ce, on the build of the flow of commit 43bcb65 (the flow inputs
+of both commits are equal), in a clone with the lock beside it: SIGNOFF
+PASS, not in release mode
+([Slot re-centring, controller handover and the scan_en budget](runs/recentre_handover.rst),
+section *Sign-off run of commit e9c73ce*). Releases 1.1 and 1.0, with the
+full table, are in [Khamsin-VTX releases](runs/releases.rst).
 
-| Target (specification) | Required | Head, build of commit 43bcb65 (`make signoff`, not a release run) | Release 1.2, release run of 0a34cfe |
+| Target (specification) | Required | Head, `make signoff` on commit e9c73ce (build of the flow of 43bcb65, not a release run) | Release 1.2, release run of 0a34cfe |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release mode | SIGNOFF FAIL: 29 checks passed (lock and goals 5 of 5 among them), clocks failed on the select latches' port skew in shift (2.034 ns against 1.2 ns), record N/A (rows written); with the latches listed as offset registers (commit cf2fba5) `--only clocks` on the same build passes 27 of 27; no full run of that commit | SIGNOFF PASS, 32 checks in the ECO configuration, nothing pending |
-| Standard-cell area, spare cells counted | at most 655,000 um2 (goal of release 1.3) | 646,286 um2 (goal met) | 681,752 um2 |
+| Sign-off | SIGNOFF PASS, release mode | SIGNOFF PASS, 31 checks passed (lock, clocks 27 of 27, record 17 of 17 and goals 5 of 5 among them), not in release mode; `make signoff` exited 2 on the own clock report (spare room, below) | SIGNOFF PASS, 32 checks in the ECO configuration, nothing pending |
+| Standard-cell area, spare cells counted | at most 655,000 um2 (goal of release 1.3) | 646,378 um2 (goal met) | 681,752 um2 |
 | Tie cells | at most 8 loads a tie | 713 for the function's 4,957 loads, 6.95 a tie, and 5 in each spare group | 4,987, one per load |
-| Spare cells | a group within about 150 um of every cell, clock room near each | 70 groups, 15,431 um2; 7 groups at the east ends have no clock net within 200 um (open) | none |
+| Spare cells | a group within about 150 um of every cell, clock room near each | 70 groups, 15,431 um2; 7 groups at the east ends, 113 to 410 um from the nearest cell of the function, have no clock net within 200 um (missed) | none |
 | Power on the workload, typical corner | at most 75.0 mW | 60.249 mW | 64.297 mW |
-| Setup, slow corner, OCV 5% | slack >= 0 | core_clk +0.441 ns (func and capture); +0.227 ns in shift, scan_en to the core select latch against the edge that opens it; pkt_clk +2.028 ns | core_clk +0.530 ns, pkt_clk +1.957 ns |
+| Setup, slow corner, OCV 5% | slack >= 0 | core_clk +0.441 ns (func and capture); +0.227 ns in shift, scan_en to the core select latch against the edge that opens it; pkt_clk +2.028 ns (flow report) | core_clk +0.530 ns, pkt_clk +1.957 ns |
 | Hold | slack >= 0 | +0.017 ns (capture, fast corner, cpu_wdata[18] to its held word) | +0.024 ns (capture, fast corner) |
-| scan_en within 16 ns of a scan_clk rise, shift mode | met at every endpoint | scan enables +18.43 ns setup, +0.51 ns hold; clock gates' test enables +17.64 ns, +0.47 ns; select latches reached 0.69 ns into their transparent phase, 19.09 ns before they close, hold +1.50 ns | not timed |
-| Clock gate enables, slow corner | slack >= 0 | met (slack check 57 of 57); the own gate-enable check passes in every mode | +1.854 ns |
+| scan_en within 16 ns of a scan_clk rise, shift mode | met at every endpoint | scan enables +18.48 ns setup, +0.51 ns hold; clock gates' test enables +17.20 ns, +0.51 ns or more; select latches +0.35 ns (core) and +0.37 ns (pkt) to the edge that opens them, hold +1.17 ns; synchronizers +19.28 ns against their 40 ns bound | not timed |
+| Clock gate enables, slow corner | slack >= 0 | met (slack check 57 of 57); the own gate-enable check passes in every mode, worst +1.019 ns in func | +1.854 ns |
 | Port budgets | met | constrained and sdc checks pass | met |
-| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | 2.826 ns, 1.974 ns | 2.854 ns, 2.158 ns |
-| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | 0.581 ns, 0.176 ns | 0.479 ns, 0.111 ns |
+| Insertion delay, controller included | core 3.0 ns, pkt 2.7 ns | 2.827 ns, 1.978 ns | 2.854 ns, 2.158 ns |
+| Clock skew, every mode | core 0.7 ns, pkt 0.5 ns | 0.581 ns, 0.174 ns | 0.479 ns, 0.111 ns |
 | SRAM clock pins no later than their capture flops (R12) | none after | every pin 0.117 to 0.167 ns ahead | 0.077 to 0.201 ns ahead |
 | Add byte after its add_en | within 7 cycles | 4 cycles (bench assertion) | 4 cycles |
 | Sustained add-bus throughput | >= 648 bytes per 1,000 cycles | 648 | 648 |
@@ -48,14 +49,15 @@ Releases 1.1 and 1.0, with the full table, are in
 | Pin edges, macro orientation, layers | as specified | floorplan check passes on the routed layout | pass |
 | DRC, LVS, antennas | clean | 0 markers (density rules not run), LVS clean, antennas pass | 0 markers, LVS clean, antennas pass |
 | Slew, capacitance, fanout | met | 28 of 28 | 28 of 28 |
-| Static IR drop | 3% per rail | 0.25% (3.03 mV on VSS), static, ideal supplies | 0.13% |
+| Static IR drop | 3% per rail | 0.25% (3.03 mV), static, ideal supplies | 0.13% |
 | Coverage of the RTL | 90% lines and branches | 98.30%, 98.13% | 98.27%, 98.09% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; survivors 2, 19, 100, 101 and 103 | 29 of 30, 17 of 20 |
-| Size | about 30,000 cells as placed | 32,044 placed (fill left out), 24,351 synthesized | 35,580 placed, 23,964 synthesized |
+| Size | about 30,000 cells as placed | 32,055 placed (fill left out), 24,351 synthesized | 35,580 placed, 23,964 synthesized |
 | Clock controllers, routed delays | two pulses per trigger, no runt | pass: two pulses per trigger at both corners, the select moves 0.335 to 0.346 ns after scan_clk falls at the mux (slow corner), and the three bad cases fail for their own reasons | pass |
-| Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 1.5 ps (comparison run on the views of this build after the script fix of commit 3e69da9) | pass, largest difference 4.3 ps |
-| Continuous integration | 20 minutes | 1,168 s, 10 of 10 passed (`.ci/run` on a clone of 16f890e, beside the sign-off run) | 1,174 s |
-| Bench runs | 40 s | 10 runs: 157 s inside the sign-off run (missed) | 136 s (missed) |
+| Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 1.5 ps | pass, largest difference 4.3 ps |
+| Gate-level runs | within the command's time-out | 20 of 20; slowest 983 s of processor time (`test=pointer_events`, final netlist), time-out 1,800 s with `patience = 1.5` | 20 minutes, slowest 972 s |
+| Continuous integration | 20 minutes | 956 s, 10 of 10 passed (`.ci/run` on a clone of e9c73ce, beside the sign-off run) | 1,174 s |
+| Bench runs | 40 s | 10 runs: 138 s inside the sign-off run (missed) | 136 s (missed) |
 
 ## Status
 
@@ -84,36 +86,26 @@ and three mends, brought into the layout by a new run of the flow:
   diverged on the new netlist, and each repair round at global routing
   routes the design in full.
 
-The figures come from `make signoff SIGNOFF_ARGS=--record` on the build of
-commit 43bcb65 in a clone with the lock beside it (85 min). The sign-off run
-passed 29 checks, among them lock, structure, equivalence, gatesim (20 of
-20, the two new runs on both netlists), slack 57 of 57, DRC, LVS, power
-(60.249 mW), IR and goals 5 of 5 (cell area 646,378 um2 against 655,000).
-It failed the clocks check on the port skew of the two select latches in
-shift, which are clocked at their controllers by design; commit cf2fba5
-lists them as offset registers with the reason, and `signoff run --only
-clocks` on the same build then passes 27 of 27. The record rows in
-`runs/signoff.csv` are this run's. Of the own checks, the controller
-simulation with routed delays, the netlist simulations, clock paths, fast
-clocking, gate enables, the floorplan check and the power table passed with
-their bad cases; the clock report failed (below). The late-scan_en,
-late-select and hand-off checks were corrected during the run (commits
-3e69da9 and 16f890e) and passed when run again on the same build.
+`make signoff` on commit e9c73ce, in a clone with the lock beside it, ran
+the whole `signoff run` on the build of the flow of 43bcb65 and gave SIGNOFF
+PASS with 31 checks passed (frozen, rebuilt and levels do not apply). Every
+own check passed with its bad cases except the clock report, so `make
+signoff` exited 2. The record check compared the build with the rows of
+`runs/signoff.csv`, 17 of 17.
 
 Open:
 
-- The release run of release 1.3, and a full sign-off run of a single
-  commit that gives SIGNOFF PASS; this one ran before the offset listing.
+- The release run of release 1.3 (fresh clone, `--release`, empty home and
+  build folders) has not passed yet.
 - The clock report fails for seven spare groups at the east ends of the
   bands (`spare_easta_7`, `spare_eastb_6`, `spare_eastb_7`,
   `spare_north_11`, `spare_north_12`, `spare_south_11`, `spare_south_12`):
   no core_clk net lies within 200 um of them, since the placement without
-  routability inflation leaves those ends without logic.
-- Survivor 19 (the epoch match of the generator's state write-back) is new
-  and argued in the known weaknesses, not killed.
-- The slowest gate-level run took 1,143 s of the 20-minute limit
-  (`test=pointer_events` on the final netlist, beside the CI rehearsal);
-  `test=recentre` took up to 748 s. No patience is set.
+  routability inflation leaves those ends without logic. Six of them lie 222
+  to 410 um from the nearest cell of the function, `spare_easta_7` 112.7 um.
+  No fix has been run; the three weighed are in the known weaknesses.
+- Survivor 19 (the epoch match of the generator's state write-back) is
+  argued in the known weaknesses, not killed.
 - Listed items unchanged: bench time against 40 s, survivors 2, 100, 101 and
   103, the missing J1 marker, static IR, density and fill, nominal-delay
   models, the register read bound, route repeatability.
