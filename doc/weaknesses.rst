@@ -178,8 +178,9 @@ SRAM with their own copy of the same search.
 Release 1.3 head
 ----------------
 
-The build of commit 43bcb65 (run record *Slot re-centring, controller
-handover and the scan_en budget*) leaves these open:
+The build of the flow of commit 43bcb65, signed off at commit e9c73ce (run
+record *Slot re-centring, controller handover and the scan_en budget*),
+leaves these open:
 
 * Seven spare groups at the east ends of the bands (``spare_easta_7``,
   ``spare_eastb_6`` and ``_7``, ``spare_north_11`` and ``_12``,
@@ -213,14 +214,11 @@ handover and the scan_en budget*) leaves these open:
   at a 200 um pitch and each group needs five ties.
 * 713 shared ties for the function against the plan's about 650: 91 ties
   drive one load, the reset-less registers that stand apart.
-* The slowest gate-level run took 1,143 s of the command's 20-minute limit
-  (``test=pointer_events`` on the final netlist, in the sign-off run of the
-  build of 43bcb65 beside a CI rehearsal), within 5% of the limit. The
-  sign-off configuration now sets ``patience = 1.5``, the factor that the
-  run record of release 1.2 chose for this case; no run is shortened.
-* The sign-off run of that build failed the clocks check on the select
-  latches' port skew in shift before they were listed as offset registers
-  (commit cf2fba5); only ``--only clocks`` has run since.
+* The gate-level runs of the final netlist come near the command's
+  20-minute time-out (1,143 s in the sign-off run of the build of 43bcb65,
+  983 s in that of commit e9c73ce, ``test=pointer_events`` in both). The
+  configuration sets ``patience = 1.5`` for them, so the margin rests on
+  that factor.
 * The hand-off comparison leaves scan_en out in shift, since its bound into
   the controllers' synchronizers is a point-to-point delay.
 * Hold repair adds 1,046 cells (17,113 um2) on the build of 1c13cd5, against 786 in release 1.2.
