@@ -12,8 +12,8 @@ tree of release 1.0. E1 to E3 come from the review of the plan of release
 1.2, the re-alignment fix made as an ECO on the routed database of release
 1.1. A1 to A5 come from the review of the plan of release 1.3, which
 recovers the area of the tie cells and the placement repair buffers and
-places spare cells. Release 1.3's release run has not been made, so its
-rows say which runs are still to be run.
+places spare cells. Their rows give the release run of release 1.3
+(commit f24dea6).
 
 Tests named ``test=...`` are runs of the top-level testbench, and ``runs/``
 records the layout runs. "Passing" means that the run passed on the design
@@ -327,10 +327,10 @@ as committed with this table.
        counted. The field has 70 groups, since the bands and the spine take
        whole rows of groups at a 200 um pitch, and 15,431 um2. The leaf
        buffers of the clock tree are sized to their loads.
-     - the sign-off goal on ``cell_area_um2``: 650,314 um2 on the build of
-       commit 4e567cd (sign-off run without ``--release``), the release run
-       to be made; the spare section of the buffer breakdown (groups by
-       region, cells by function, area) on that build's final layout
+     - the sign-off goal on ``cell_area_um2``: 646,378 um2 in the release
+       run of release 1.3 (650,314 um2 on the first build, commit 4e567cd);
+       the spare section of the buffer breakdown (groups by region, cells by
+       function, area) on each final layout
    * - A2
      - Duplicating registers to cut buffer trees saves no area. A net of 64
        loads needs eight leaf buffers however it is split, each copy adds a
@@ -355,11 +355,14 @@ as committed with this table.
        arrives level with them. The clock report counts, for each spare
        group, the core_clk leaf nets and the nets one level above within
        200 um that have room under the fanout limit.
-     - the clock report's count per group on the routed layout of the
-       build of commit 4e567cd (every group has room one level above; the
-       first build failed on ``spare_north_12``, which the tree now splits),
-       and its bad case ``make spare-room-bad`` (every core clock net near
-       one group filled to the limit)
+     - the clock report's count per group on the routed layout, and its bad
+       case ``make spare-room-bad`` (every core clock net near one group
+       filled to the limit). On the build of commit 4e567cd every group had
+       room one level above. In the release run of release 1.3 the report
+       FAILS for seven groups at the east ends of the bands, which have no
+       core_clk net within 200 um, since placement without routability
+       inflation leaves those ends without logic (open, in the known
+       weaknesses)
    * - A4
      - The expected tie count rested on the synthesized netlist's 2,913
        constant pins, while the scan-inserted database has about 5,000 tied
@@ -370,9 +373,9 @@ as committed with this table.
        (4,987) and the expected count set from it. An SRAM's ties stand in
        the rows facing its pin edge.
      - the tie rows of the buffer breakdown against release 1.2, with the
-       loads per tie: on the final layout of the build of commit 4e567cd 782
-       ties share the function's 4,987 loads (6.38 a tie), against one tie
-       per load in release 1.2; the bad case
+       loads per tie: in the release run of release 1.3, 713 ties share the
+       function's 4,957 loads (6.95 a tie; 782 ties on the first build,
+       commit 4e567cd), against one tie per load in release 1.2; the bad case
        ``tie_overload`` of ``make buffer-breakdown-bad``, a tie with nine
        loads, which must fail in the same run
    * - A5
@@ -382,6 +385,5 @@ as committed with this table.
      - The locked limits of ``khamsin_vtx_realign`` leave the lock in the
        same step as the locked testbench becomes release 1.2's patched
        testbench.
-     - the lock check in continuous integration and in the sign-off run of
-       the build of commit 4e567cd (3 of 3 passed); the release run of
-       release 1.3, to be made
+     - the lock check in continuous integration and in the release run of
+       release 1.3 (3 of 3 passed)

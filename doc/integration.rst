@@ -8,11 +8,10 @@ the modes func, shift and capture. Its signals are routed on Metal1 to
 Metal5, and its supply grid ends in straps on TopMetal1, which carry the
 supply pins. TopMetal2 is left to the chip.
 
-Release 1.2 (commit 0a34cfe) is the block's signed-off release. Release
-1.3, at the head of the repository, has the same ports, pins and function
-and is not yet signed off. Figures in this manual come from the release
-runs of release 1.1 (commit 0d7b597) and release 1.2, each named where it is
-given. Release 1.2 kept release 1.1's pins, outline, placement and clock
+Release 1.3 (commit f24dea6) is the block's latest signed-off release,
+after release 1.2 (commit 0a34cfe), with the same ports, pins and function
+as release 1.2. Figures in this manual come from the release runs of
+releases 1.1 (commit 0d7b597), 1.2 and 1.3, each named where it is given. Release 1.2 kept release 1.1's pins, outline, placement and clock
 tree, so release 1.1's pin table and insertion delays hold for it. The pin
 table and the insertion delays are printed from the final database by
 ``make pin-table``. The open items are listed at the end.
@@ -54,7 +53,7 @@ repair buffers and places a field of spare cells for metal-only changes
 new, so its insertion delays, timing models and parasitics differ from
 release 1.2's. A chip that has taken release 1.2's views takes every view of
 release 1.3 again and balances its clock tree against release 1.3's
-insertion delays, which its release run will give.
+insertion delays (below).
 
 Release 1.2 changed the function and nothing of the interface. A V2 is
 decoded only when its STS-1 has been aligned without a break since the
@@ -406,9 +405,10 @@ Release 1.2 kept this tree, and its latest arrivals at the slow corner are
 0.071 ns earlier and its pkt_clk mean 0.163 ns later than release 1.0's at
 the slow corner, so a chip top balanced to release 1.0 was balanced again.
 Release 1.3's trees are built anew, and a chip top is balanced again to the
-figures of its release run. In the first build of release 1.3 (commit
-4e567cd) the latest arrivals at the slow corner are 2.869 ns on core_clk and
-2.160 ns on pkt_clk, with skews of 0.487 ns and 0.163 ns.
+figures of its release run. In release 1.3's release run (commit f24dea6)
+the latest arrivals at the slow corner are 2.827 ns on core_clk and 1.978 ns
+on pkt_clk, the means 2.522 ns and 1.912 ns, with skews of 0.581 ns and
+0.174 ns.
 
 In capture the core and pkt trees carry the same paths as in functional
 mode. In shift scan_clk leaves each controller into its tree, so it arrives
@@ -732,8 +732,8 @@ Open items
 ----------
 
 Release 1.2 is signed off by the release run of commit 0a34cfe, as release
-1.1 was by that of commit 0d7b597. Release 1.3 is not yet signed off. The
-following items are open or known.
+1.1 was by that of commit 0d7b597, and release 1.3 by that of commit
+f24dea6. The following items are open or known.
 
 .. list-table::
    :header-rows: 1
@@ -745,9 +745,17 @@ following items are open or known.
        so two runs of one commit can give different routes and setup
        figures (+0.540 and +0.550 ns in the two clones of the release run
        of release 1.0). Release 1.1's route has since come out the same in
-       four runs. The views of a release are those that its release run
-       built, and ``make handoff`` on a new checkout of the same commit may
+       four runs, and release 1.3's release run repeated the final database
+       of an earlier build of its flow. The views of a release are those
+       that its release run built, and ``make handoff`` on a new checkout of the same commit may
        build views of another route within the record's tolerance.
+   * - spare clock room
+     - Seven spare groups of release 1.3 at the east ends of the bands
+       (``spare_easta_7``, ``spare_eastb_6`` and ``_7``, ``spare_north_11``
+       and ``_12``, ``spare_south_11`` and ``_12``) have no core_clk net
+       within 200 um. A metal-only change that clocks one of their cells
+       needs a longer clock wire, judged by timing before it is made. No
+       cell of the function lies within 110 um of any of them.
    * - release 1.2 exceptions
      - The ECO's ``[frozen]`` table names the removed cells, the renamed
        registers and the one resized buffer of the route of release 1.1

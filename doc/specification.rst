@@ -1955,5 +1955,5 @@ the swap moved the latest core sink of release 1.2's tree by 5 ps, and
      - -31,438
 
 The figures come from the buffer breakdown of release 1.2's final database
-and of the routed layout of the build of commit 4e567cd. The release figure
-comes from the release run of release 1.3, which has not been made.
+and of the routed layout of the build of commit 4e567cd. In release 1.3's
+release run (commit f24dea6) the cell area is 646,378 um2.

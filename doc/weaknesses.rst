@@ -1,11 +1,10 @@
 Khamsin-VTX known weaknesses
 ============================
 
-Khamsin-VTX meets every target of its specification in its signed-off
-releases, up to release 1.2 at commit 0a34cfe. The weaknesses below are
-known and accepted. Each figure names the run that gave it. Release 1.3 has
-not yet had a release run; the open items of the head are listed at the
-end.
+Khamsin-VTX's releases, up to release 1.3 at commit f24dea6, are signed
+off by the ``signoff`` command in release mode. The weaknesses below are
+known and accepted, among them the targets missed. Each figure names the
+run that gave it. The open items of release 1.3 are listed at the end.
 
 Verification
 ------------
@@ -37,10 +36,11 @@ run is shortened.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutant draw of the head's RTL (sign-off run of the build of 43bcb65)
-leaves five survivors, 2, 19, 100, 101 and 103. Survivors 100, 101 and 103
-are the mutants that release 1.2's draw numbered 99, 100 and 102; the new
-RTL moved the numbers. Survivor 19 is listed with the head's open items.
+The mutant draw of release 1.3's RTL (its release run, and the sign-off runs
+of the build of 43bcb65 before it) leaves five survivors, 2, 19, 100, 101
+and 103. Survivors 100, 101 and 103 are the mutants that release 1.2's draw
+numbered 99, 100 and 102; the new RTL moved the numbers. Survivor 19 is
+listed with release 1.3's open items.
 
 * Survivor 2 leaves an abandoned register access (``u_regfile.abandoned_q``)
   alone. It is equivalent at every port, because a reg reset clears the
@@ -130,7 +130,9 @@ of one global route on the machine of the earlier runs ended in four
 different routes (run record *Release runs of commit e6cb51b*). Release
 1.1's route has since come out the same in four runs, the last in the
 release run of release 1.2 (final DEF, netlist and parasitics equal line
-for line). Why was not examined, and the spread of the gated design over
+for line). Release 1.3's release run repeated the final database and
+netlist of the earlier build of its flow (commit 43bcb65) byte for byte.
+Why was not examined, and the spread of the gated design over
 detailed routes is not measured. Release 1.1's record (+0.530 ns, 0.167 ns
 allowed either way) would hold release 1.0's spread of +0.46 to +0.55 ns
 0.10 to 0.19 ns from its lower bound, if the gated design spreads as much.
@@ -175,12 +177,13 @@ Flow
 The ECO stage and the clock report each find the capture flip-flops of an
 SRAM with their own copy of the same search.
 
-Release 1.3 head
-----------------
+Release 1.3
+-----------
 
-The build of the flow of commit 43bcb65, signed off at commit e9c73ce (run
-record *Slot re-centring, controller handover and the scan_en budget*),
-leaves these open:
+Release 1.3 (release run of commit f24dea6, and the build of the flow of
+commit 43bcb65 before it; run records *Release 1.3: release run of commit
+f24dea6* and *Slot re-centring, controller handover and the scan_en
+budget*) leaves these open:
 
 * Seven spare groups at the east ends of the bands (``spare_easta_7``,
   ``spare_eastb_6`` and ``_7``, ``spare_north_11`` and ``_12``,
@@ -224,8 +227,8 @@ leaves these open:
 * Hold repair adds 1,046 cells (17,113 um2) on the build of 1c13cd5, against 786 in release 1.2.
   The buffer breakdown counts 266 hold cells on SRAM inputs.
 
-Two weaknesses of release 1.2 are addressed in release 1.3 and wait for its
-release run. The ECO stage judged fanout with the timer, which counts
-antenna diodes as loads where sign-off does not, and timing-driven global
+Two weaknesses of release 1.2 are addressed in release 1.3. The ECO stage
+judged fanout with the timer, which counts antenna diodes as loads where
+sign-off does not, and timing-driven global
 placement kept 3,747 buffers of its virtual repair. The specification's
 placement repair section gives both fixes.

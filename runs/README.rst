@@ -291,6 +291,15 @@ dash means the run did not reach that step.
      - 0 (trial)
      - 0
      - 646,378 um2 of cells, die 3,773,480 um2
+   * - `Release 1.3: release run of commit f24dea6 <release_1.3.rst>`_
+     - GDS from a fresh clone, sign-off in release mode: SIGNOFF PASS, 31 checks, nothing pending; own clock report failed on seven spare groups; final database equal to the build of 43bcb65
+     - +0.441 ns (+0.227 ns in shift, scan_en to a select latch)
+     - +2.028 ns (flow report)
+     - 0
+     - +0.017 ns (capture)
+     - 0 (trial)
+     - 0
+     - 646,378 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

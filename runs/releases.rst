@@ -31,15 +31,15 @@ its own commit with ``git checkout <commit>`` and ``make signoff``.
        `Release 1.2: the re-alignment ECO <release_1.2_eco.rst>`_ for how
        the ECO is built
    * - 1.3
-     - not released
+     - f24dea6
      - release 1.2's function built anew with shared tie cells, placement
        repair fixed at its causes and a field of spare cells; the slot
        re-centring after a re-alignment and the controllers' handover at
        the scan_en budget
      - `Release 1.3: area recovery and spare cells, first build
        <release_1.3_build.rst>`_ and `Slot re-centring, controller
-       handover and the scan_en budget <recentre_handover.rst>`_; the
-       release run is not yet made
+       handover and the scan_en budget <recentre_handover.rst>`_, and
+       `Release 1.3: release run of commit f24dea6 <release_1.3.rst>`_
 
 ``make signoff`` at commit 0a34cfe builds release 1.1 from synthesis to GDS
 and signs it off, then builds the ECO on release 1.1's final database and
@@ -57,11 +57,16 @@ integration figures are those of the last runs whose time is on record.
 
    * - Target (specification)
      - Required
+     - Release 1.3 (release run of f24dea6)
      - Release 1.2 (release run of 0a34cfe, ECO configuration)
      - Release 1.1 (release run of 0d7b597)
      - Release 1.0 (release run of 3f386fb)
    * - Sign-off
      - SIGNOFF PASS
+     - SIGNOFF PASS in release mode, 31 checks passed (lock, clocks, goals 5 of 5
+       and record 17 of 17 among them), nothing pending; cell area
+       646,378 um2 against the goal of 655,000 um2; the own clock report
+       fails on seven spare groups (see release 1.3 below)
      - SIGNOFF PASS in release mode, 32 checks passed (lock, frozen, faults,
        goals and record among them), nothing pending; release 1.1's
        configuration in the same run: SIGNOFF PASS, 29 checks passed, its
@@ -71,11 +76,14 @@ integration figures are those of the last runs whose time is on record.
      - SIGNOFF PASS in release mode, 29 checks passed, nothing pending
    * - Power on the workload, typical corner
      - at most 75.0 mW (goal of release 1.1)
+     - 60.249 mW (clock tree 19.31 mW, SRAMs 15.54 mW)
      - 64.297 mW (clock tree 22.75 mW, SRAMs 15.54 mW)
      - 64.011 mW (clock tree 22.72 mW, SRAMs 15.54 mW)
      - 83.00 mW (clock 31.10 mW, SRAMs 15.83 mW), no goal then
    * - core_clk setup, slow corner, OCV 5%, uncertainty 250 ps
      - 8.333 ns, slack >= 0
+     - +0.441 ns in func and capture; shift +0.227 ns, scan_en to the core
+       select latch against the edge that opens it
      - +0.530 ns in func and capture; shift +6.98 ns on the clock paths,
        +1.20 ns on the reset pins' maximum delay
      - +0.530 ns in func and capture; shift +6.64 ns on the clock paths,
@@ -83,11 +91,14 @@ integration figures are those of the last runs whose time is on record.
      - +0.550 ns; shift +6.64 ns and +3.10 ns
    * - pkt_clk setup, slow corner, uncertainty 240 ps
      - 8.0 ns, slack >= 0
+     - +2.028 ns (flow report)
      - +1.957 ns
      - +1.880 ns
      - +1.929 ns
    * - Hold, uncertainty 50 ps
      - slack >= 0
+     - fast corner +0.046 ns (func), +0.046 ns (shift), +0.017 ns (capture);
+       slow corner +0.117 ns
      - fast corner +0.040 ns (func), +0.040 ns (shift), +0.024 ns (capture);
        slow corner +0.112 ns
      - fast corner +0.040 ns (func), +0.024 ns (shift), +0.025 ns (capture);
@@ -95,6 +106,8 @@ integration figures are those of the last runs whose time is on record.
      - fast +0.032, +0.029, +0.022 ns; slow +0.034 ns
    * - Clock gate enables, slow corner
      - slack >= 0 (0.3 ns at placement)
+     - +1.019 ns on the routed layout, func and capture (141 gates timed);
+       shift +32.686 ns
      - +1.854 ns on the routed layout, func and capture (127 gates timed);
        shift +33.521 ns
      - +2.283 ns on the routed layout, every mode (127 gates timed)
@@ -102,11 +115,15 @@ integration figures are those of the last runs whose time is on record.
    * - Port budgets (A and add 3.3 ns, B 4.2 ns, packet 4.0 ns, register
        10/11 ns, scan 16 ns)
      - met
+     - constrained and sdc checks pass; scan_en timed in shift to every scan
+       enable, test enable and select latch
      - constrained and sdc checks pass
      - constrained and sdc checks pass
      - pass
    * - Insertion delay, controller included
      - core 3.0 ns, pkt 2.7 ns
+     - core 2.827 ns latest, pkt 1.978 ns latest (clock report, slow corner,
+       func and capture)
      - core 2.854 ns latest, pkt 2.158 ns latest (clock report, slow corner,
        func and capture)
      - core 2.855 ns latest, pkt 2.165 ns latest (clock report, slow corner,
@@ -114,11 +131,14 @@ integration figures are those of the last runs whose time is on record.
      - core 2.971 ns, pkt 1.990 ns
    * - Clock skew, every mode
      - core 0.7 ns, pkt 0.5 ns
+     - core 0.581 ns, pkt 0.174 ns
      - core 0.479 ns, pkt 0.111 ns
      - core 0.479 ns, pkt 0.114 ns
      - core 0.470 ns, pkt 0.138 ns
    * - SRAM clock pins no later than their capture flops (review finding R12)
      - none after
+     - every pin 0.117 to 0.167 ns ahead of its earliest capture flop, every
+       mode
      - every pin 0.077 to 0.201 ns ahead of its earliest capture flop, every
        mode
      - every pin 0.088 to 0.201 ns ahead of its earliest capture flop, every
@@ -126,6 +146,7 @@ integration figures are those of the last runs whose time is on record.
      - worst -0.000 ns
    * - Add byte after its add_en
      - within 7 cycles
+     - 4 cycles (bench assertion, every run)
      - 4 cycles (bench assertion, every run of the patched bench)
      - exactly 4 cycles (bench assertion, every run)
      - 4 cycles
@@ -134,8 +155,10 @@ integration figures are those of the last runs whose time is on record.
      - 648
      - 648
      - 648
+     - 648
    * - Outline: die area within 2% of the frozen floorplan
      - 3,712,000 to 3,864,000 um2
+     - die unchanged (2371.20 x 1591.38 um, 3,773,480 um2), utilization 55.0%
      - die unchanged (2371.20 x 1591.38 um, 3,773,480 um2); ports, pins, pin
        order, outline, placement and clock tree frozen against release 1.1
        (frozen check)
@@ -145,10 +168,13 @@ integration figures are those of the last runs whose time is on record.
    * - Pin edges, macro orientation, layers
      - as specified
      - floorplan check passes on the routed layout
+     - floorplan check passes on the routed layout
      - floorplan check passes on the placed and the routed design
      - passes
    * - DRC, LVS, antennas
      - clean
+     - 0 DRC markers (density rules and the kit's extra rules not run), LVS
+       clean, antenna check passes
      - 0 DRC markers (density rules and the kit's extra rules not run), LVS
        clean, antenna check passes
      - 0 DRC markers (density rules and the kit's extra rules not run), LVS
@@ -158,25 +184,31 @@ integration figures are those of the last runs whose time is on record.
      - met
      - electrical 28 of 28
      - electrical 28 of 28
+     - electrical 28 of 28
      - 28 of 28
    * - Static IR drop
      - 3% per rail
+     - 0.25% (3.03 mV), static, supplies ideal at the TopMetal1 pins
      - 0.13% (1.58 mV), static, supplies ideal at the TopMetal1 pins
      - 0.13% VDD, 0.14% VSS (1.63 mV), static, supplies ideal at the
        TopMetal1 pins
      - 0.172% (2.06 mV)
    * - Coverage of the RTL
      - 90% lines and branches
+     - 98.30% and 98.13%
      - 98.27% and 98.09% (patched RTL, patched bench)
      - 98.25% and 98.08%
      - 98.0% and 97.7%
    * - Mutants caught
      - 26 of 30, 14 of 20 in control
+     - 28 of 30, 17 of 20; survivors 2, 19, 100, 101 and 103
      - 29 of 30, 17 of 20 on the patched RTL; survivors 2, 99, 100 and 102
      - 29 of 30, 18 of 20; survivors 1, 99 and 100
      - 29 of 30, 19 of 20; survivors 2 and 98
    * - Size
      - about 30,000 cells as placed
+     - 24,351 synthesized (22,273 logic), 32,055 placed and routed, 70 spare
+       groups among them
      - 23,964 synthesized from the patched copy (21,898 logic), 35,580 placed
        and routed (flow report); ECO: 417 cells and 34 flip-flops brought in,
        86 removed
@@ -185,11 +217,14 @@ integration figures are those of the last runs whose time is on record.
      - 25,357 synthesized (23,052 logic), 36,522 placed
    * - Clock controllers with routed delays
      - two pulses per trigger, no runt
+     - passes at the slow and fast corners, with its three bad cases failing
      - passes at the slow and fast corners, with its bad cases failing
      - passes at the slow and fast corners, with its three bad cases failing
      - passes
    * - Hand-off views
      - built and checked
+     - every view built; abstract check and timing model comparison pass in
+       nine corners and modes, largest output difference 1.5 ps
      - every view built from the ECO's database; abstract check and timing
        model comparison pass in nine corners and modes, largest output
        difference 4.3 ps
@@ -198,6 +233,8 @@ integration figures are those of the last runs whose time is on record.
      - pass (35 ps allowed then)
    * - Continuous integration
      - 20 minutes
+     - 956 s, 10 of 10 passed (``.ci/run`` on a clone of e9c73ce, whose tests
+       equal those of f24dea6)
      - 1,174 s, 11 of 11 passed (``.ci/run`` on a fresh clone of 0a34cfe,
        beside the end of the release run)
      - 974 s, 9 of 9 passed (``.ci/run`` on a fresh clone of 0eae8d3, whose
@@ -205,10 +242,36 @@ integration figures are those of the last runs whose time is on record.
      - 787 s (CI of e6cb51b)
    * - Bench runs
      - 40 s
+     - 141 s for the ten runs (missed)
      - 136 s for the eight runs of the patched bench (missed; the bench is
        locked)
      - 107 s for the seven runs (missed; the bench is locked)
      - 76 s (missed)
+
+Release 1.3
+-----------
+
+Release 1.3's release run from a fresh clone with the lock in place gave
+SIGNOFF PASS in release mode with nothing pending: 31 checks passed, and
+frozen, rebuilt and levels do not apply. ``make signoff`` exited 2, on the
+own clock report alone, whose seven spare groups at the east ends of the
+bands have no core_clk net within 200 um; every other own check passed with
+its bad cases. The run record is `Release 1.3: release run of commit
+f24dea6 <release_1.3.rst>`_.
+
+What release 1.3 changed:
+
+- Release 1.2's function built anew in the same outline: tie cells shared
+  by up to eight nearby loads, placement repair fixed at its causes, and a
+  field of 70 spare groups (run record *Release 1.3: area recovery and
+  spare cells, first build*).
+- A slot is served only while its source STS-1 is aligned at its
+  receiver, every flush of its add STS-1 restarts it, and a store that runs
+  empty or over restarts it, so that it is re-centred once and never slips
+  in every multiframe.
+- Each clock controller takes its select from a latch open while scan_clk
+  is low, so scan_en may change anywhere in its 16 ns budget, and shift
+  mode times that budget.
 
 Release 1.2
 -----------

@@ -12,25 +12,21 @@ own clock. The block is one flat level, `khamsin_vtx`, in IHP SG13G2 at
 120 MHz, with ten two-port SRAMs, three functional clocks and the modes
 func, shift and capture.
 
-![Head: routed layout of the build of the flow of commit 43bcb65 (signed off at e9c73ce), spare groups marked](runs/release_1.3.png)
+![Release 1.3: routed layout, spare groups marked](runs/release_1.3.png)
 
 
 ## Targets and results
 
-Release 1.2 is commit 0a34cfe and is signed off. Its figures come from its
-release run ([Release 1.2: release run of commit 0a34cfe](runs/release_1.2.rst)).
-The head is release 1.3's work with the slot re-centring and the
-controllers' handover mended. Its figures come from `make signoff` on
-commit e9c73ce, on the build of the flow of commit 43bcb65 (the flow inputs
-of both commits are equal), in a clone with the lock beside it: SIGNOFF
-PASS, not in release mode
-([Slot re-centring, controller handover and the scan_en budget](runs/recentre_handover.rst),
-section *Sign-off run of commit e9c73ce*). Releases 1.1 and 1.0, with the
-full table, are in [Khamsin-VTX releases](runs/releases.rst).
+Release 1.3 is commit f24dea6 and is signed off. Its figures come from its
+release run, from a fresh clone with the lock beside it
+([Release 1.3: release run of commit f24dea6](runs/release_1.3.rst)). One
+own check, the clock room near the spare groups, misses at seven groups.
+The head differs from f24dea6 only in documents. Releases 1.2, 1.1 and 1.0,
+with the full table, are in [Khamsin-VTX releases](runs/releases.rst).
 
-| Target (specification) | Required | Head, `make signoff` on commit e9c73ce (build of the flow of 43bcb65, not a release run) | Release 1.2, release run of 0a34cfe |
+| Target (specification) | Required | Release 1.3, release run of f24dea6 | Release 1.2, release run of 0a34cfe |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release mode | SIGNOFF PASS, 31 checks passed (lock, clocks 27 of 27, record 17 of 17 and goals 5 of 5 among them), not in release mode; `make signoff` exited 2 on the own clock report (spare room, below) | SIGNOFF PASS, 32 checks in the ECO configuration, nothing pending |
+| Sign-off | SIGNOFF PASS, release mode | SIGNOFF PASS in release mode, 31 checks passed (lock, clocks 27 of 27, record 17 of 17 and goals 5 of 5 among them), nothing pending; `make signoff` exited 2 on the own clock report (spare room, below) | SIGNOFF PASS, 32 checks in the ECO configuration, nothing pending |
 | Standard-cell area, spare cells counted | at most 655,000 um2 (goal of release 1.3) | 646,378 um2 (goal met) | 681,752 um2 |
 | Tie cells | at most 8 loads a tie | 713 for the function's 4,957 loads, 6.95 a tie, and 5 in each spare group | 4,987, one per load |
 | Spare cells | a group within about 150 um of every cell, clock room near each | 70 groups, 15,431 um2; 7 groups at the east ends, 113 to 410 um from the nearest cell of the function, have no clock net within 200 um (missed) | none |
@@ -55,20 +51,20 @@ full table, are in [Khamsin-VTX releases](runs/releases.rst).
 | Size | about 30,000 cells as placed | 32,055 placed (fill left out), 24,351 synthesized | 35,580 placed, 23,964 synthesized |
 | Clock controllers, routed delays | two pulses per trigger, no runt | pass: two pulses per trigger at both corners, the select moves 0.335 to 0.346 ns after scan_clk falls at the mux (slow corner), and the three bad cases fail for their own reasons | pass |
 | Hand-off views | built and checked | every view built; abstract check and timing model comparison pass in nine corners and modes, largest output difference 1.5 ps | pass, largest difference 4.3 ps |
-| Gate-level runs | within the command's time-out | 20 of 20; slowest 983 s of processor time (`test=pointer_events`, final netlist), time-out 1,800 s with `patience = 1.5` | 20 minutes, slowest 972 s |
-| Continuous integration | 20 minutes | 956 s, 10 of 10 passed (`.ci/run` on a clone of e9c73ce, beside the sign-off run) | 1,174 s |
-| Bench runs | 40 s | 10 runs: 138 s inside the sign-off run (missed) | 136 s (missed) |
+| Gate-level runs | within the command's time-out | 20 of 20; slowest 1,001 s of processor time (`test=pointer_events`, final netlist), time-out 1,800 s with `patience = 1.5` | 20 minutes, slowest 972 s |
+| Continuous integration | 20 minutes | 956 s, 10 of 10 passed (`.ci/run` on a clone of e9c73ce, whose tests equal those of f24dea6) | 1,174 s |
+| Bench runs | 40 s | 10 runs: 141 s in the release run (missed) | 136 s (missed) |
 
 ## Status
 
-Release 1.2 is signed off at commit 0a34cfe. Its release run from a clean
-checkout with the lock in place gave SIGNOFF PASS in release mode with
+Release 1.3 is signed off at commit f24dea6, and release 1.2 at commit
+0a34cfe. Release 1.2's release run gave SIGNOFF PASS in release mode with
 nothing pending, and every own script passed with its bad cases.
 
-The head carries release 1.3's work (release 1.2's function built anew in
+Release 1.3 carries release 1.2's function built anew in
 the same outline, shared ties, placement repair at its causes and a field
-of 70 spare groups; run record
-[Release 1.3: area recovery and spare cells, first build](runs/release_1.3_build.rst))
+of 70 spare groups (run record
+[Release 1.3: area recovery and spare cells, first build](runs/release_1.3_build.rst)),
 and three mends, brought into the layout by a new run of the flow:
 
 - A slot is served only while its source STS-1 is aligned at its receiver,
@@ -86,17 +82,18 @@ and three mends, brought into the layout by a new run of the flow:
   diverged on the new netlist, and each repair round at global routing
   routes the design in full.
 
-`make signoff` on commit e9c73ce, in a clone with the lock beside it, ran
-the whole `signoff run` on the build of the flow of 43bcb65 and gave SIGNOFF
-PASS with 31 checks passed (frozen, rebuilt and levels do not apply). Every
-own check passed with its bad cases except the clock report, so `make
-signoff` exited 2. The record check compared the build with the rows of
-`runs/signoff.csv`, 17 of 17.
+Release 1.3's release run (`make signoff SIGNOFF_ARGS=--release`, then
+`make handoff`, on a fresh clone of f24dea6 with an empty home and build
+folder, 129 min) gave SIGNOFF PASS in release mode with nothing pending,
+31 checks passed (frozen, rebuilt and levels do not apply). Every own check
+passed with its bad cases except the clock report, so `make signoff` exited
+2; `make handoff` exited 0. The run repeated the layout of the earlier
+build of the same flow (commit 43bcb65) byte for byte in its final
+database and netlist, and `make signoff` on commit e9c73ce on that build
+had given the same verdict and figures.
 
 Open:
 
-- The release run of release 1.3 (fresh clone, `--release`, empty home and
-  build folders) has not passed yet.
 - The clock report fails for seven spare groups at the east ends of the
   bands (`spare_easta_7`, `spare_eastb_6`, `spare_eastb_7`,
   `spare_north_11`, `spare_north_12`, `spare_south_11`, `spare_south_12`):
@@ -108,7 +105,7 @@ Open:
   argued in the known weaknesses, not killed.
 - Listed items unchanged: bench time against 40 s, survivors 2, 100, 101 and
   103, the missing J1 marker, static IR, density and fill, nominal-delay
-  models, the register read bound, route repeatability.
+  models, the register read bound, route repeatability beyond this one repeat.
 
 No ECO or metal-only change script was needed: the mends were brought in by
 the flow from synthesis. The run records are
@@ -121,7 +118,7 @@ with their tests in [Design review](doc/design_review.rst).
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.3 | head | `make signoff` |
+| 1.3 | f24dea6 | `git checkout f24dea6`, then `make signoff` (the head builds the same) |
 | 1.2 | 0a34cfe | `git checkout 0a34cfe`, then `make signoff` (release 1.1, then the ECO) |
 | 1.1 | 0d7b597 | `git checkout 0d7b597`, then `make signoff` |
 | 1.0 | 3f386fb | `git checkout 3f386fb`, then `make signoff` |
