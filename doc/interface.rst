@@ -560,8 +560,9 @@ is present, of the slot's size and in service, and its STS-1 is aligned.
 Otherwise the slot sends AIS. When it is carried again after a break, and
 after every re-alignment or restart of the slot's add STS-1, the slot
 restarts: it sends AIS until the first V5 is read, then the pointer with
-NDF, from a store filled half way. A store that runs empty or over restarts
-the slot in the same way.
+NDF, from a store filled half way. A store that has run empty, or over so
+that an unread byte was overwritten, restarts the slot in the same way. A
+full store is read on and justified at the next V1.
 A slot without a valid connection sends its fill. After a core reset all
 slots are empty with unequipped fill.
 

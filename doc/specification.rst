@@ -566,9 +566,11 @@ another source, another size, service that had stopped (a new connection,
 the first pass after the sweep, recovery from AIS or LOP, the return of the
 source's STS-1 to alignment, any change of the group's size, a slot emptied
 and reconnected), or another restart count of its add STS-1, the slot
-restarts. A VT SPE position of a slot in service that finds a fill of 0
-restarts the slot as well, because its store has then run empty or over.
-The read pointer is set to the status write pointer minus four, the pointer is
+restarts. A VT SPE position of a slot in service restarts the slot as well
+when its store has run empty (a fill of 0) or over (a fill of 9 or more),
+since its read would then repeat a byte or follow a byte that was
+overwritten. A full store, with a fill of 8, has lost nothing and is read
+on. The read pointer is set to the status write pointer minus four, the pointer is
 marked not found, a pending NDF or justification is dropped, the spacing
 count is set to 0, and AIS is sent. A restarting VT SPE position then reads
 and advances the read pointer as any other, so it leaves a fill of 3.
@@ -618,9 +620,18 @@ built, and the table then refers to the last V1 and V2 that were built.
 Justification
 ~~~~~~~~~~~~~
 
+The store fill is counted at every position of a slot in service, before
+its read, as the status write pointer minus the slot's read pointer modulo 8.
+With three-bit pointers a fill of 8 to 10 gives the same difference as a fill
+of 0 to 2. The state therefore keeps a bit that is set when the fill at the
+slot's last position was 4 or more, and while it is set a difference of 0 to
+2 counts as 8 to 10. A position reads at most one byte, so a fill of 4 or
+more is still at least 3 at the next position. The count is exact as long as
+the source writes at most three bytes between two positions of the slot. A
+restarting position counts a fill of 4.
+
 At each V1 position of a slot in service with its pointer found and no NDF
-pending, the generator takes the store fill, the status write pointer minus
-its read pointer modulo 8. A fill of 6 or more gives a negative
+pending, the generator takes the store fill. A fill of 6 or more gives a negative
 justification in this multiframe and a fill of 2 or less a positive one,
 provided that the spacing count has reached 3. The spacing count saturates
 at 3. It advances at each V1 sent with a normal pointer, and a
@@ -699,7 +710,7 @@ positions of its STS-1 to recur, and every restart gives nine bytes of 0xFF
 before positions are issued again, so a count that comes back to the slot's
 own value needs four flushes with no position of the slot between them. Such
 a slot goes on from its state, and the fill rule of slot service re-centres
-it if its store runs empty or over.
+it if its store has run empty or over.
 
 The latency from ``add_en`` to its byte is fixed at four cycles. A byte whose
 ``add_en`` is high in cycle *n* is on ``add_data`` in cycle *n* + 4. Transport
@@ -865,8 +876,10 @@ datasheet alone.
    * - 28
      - NDF pending, set by a V5 at a new offset and cleared at the V2 after
        the NDF
-   * - 31:29
-     - 0
+   * - 30:29
+     - restart count of the add STS-1 when the slot was last served
+   * - 31
+     - store fill of 4 or more at the slot's last position
 
 After a core reset a sweep writes every word of the context, status, state
 and connection memories, one address per cycle. It starts at the first

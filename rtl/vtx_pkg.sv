@@ -64,7 +64,7 @@ package vtx_pkg;
   } connection_word_t;
 
   typedef struct packed {
-    logic spare;
+    logic fill_upper;
     logic [1:0] restart_count;
     logic ndf_pending;
     logic [1:0] spacing;

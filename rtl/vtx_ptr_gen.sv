@@ -978,7 +978,9 @@ module vtx_ptr_gen
 
   // stage 9: service state of the slot, byte at the read pointer
   logic served;
-  logic fill_zero;
+  logic [2:0] pointer_difference;
+  logic store_wrapped;
+  logic slipped;
   logic restart;
   logic [2:0] start_pointer;
   logic [2:0] read_pointer;
@@ -988,9 +990,15 @@ module vtx_ptr_gen
   assign served = connection_s8.valid && aligned_s8 && status_s8.present && !status_s8.ais && !status_s8.lop
     && (status_s8.size == size_s8);
 
-  // a store that has run empty or over restarts the slot at its next spe byte
-  assign fill_zero = status_s8.write_pointer == state_s8.read_pointer;
-  assign restart = served && (!continuing_s8 || (!vbyte_s8 && fill_zero));
+  // the three-bit pointers count the fill modulo 8, so the fill seen at the slot's last position
+  // tells 8 to 10 from 0 to 2: one position's read lowers the fill by one at most, and a fill of
+  // 4 or more can only come down to 3
+  assign pointer_difference = status_s8.write_pointer - state_s8.read_pointer;
+  assign store_wrapped = state_s8.fill_upper && pointer_difference <= 3'd2;
+
+  // an empty store would repeat a byte and one filled past 8 has lost one
+  assign slipped = !vbyte_s8 && (store_wrapped ? pointer_difference != 3'd0 : pointer_difference == 3'd0);
+  assign restart = served && (!continuing_s8 || slipped);
   assign start_pointer = status_s8.write_pointer - 3'd4;
   assign read_pointer = restart ? start_pointer : state_s8.read_pointer;
   assign read_byte = store_s8[8 * read_pointer +: 8];
@@ -1022,13 +1030,21 @@ module vtx_ptr_gen
   logic [7:0] outgoing_s9;
   logic [7:0] byte_s9;
   logic v5_s9;
-  logic spare_s9;
+  logic fill_upper_s9;
   logic [1:0] restart_count_s9;
   logic fill_high_s9;
   logic fill_low_s9;
-  logic [2:0] fill;
+  logic [3:0] fill;
 
-  assign fill = status_s8.write_pointer - read_pointer;
+  always_comb begin
+    if (restart) begin
+      fill = 4'd4;
+    end else if (store_wrapped) begin
+      fill = {1'b1, pointer_difference};
+    end else begin
+      fill = {1'b0, pointer_difference};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1076,10 +1092,10 @@ module vtx_ptr_gen
     outgoing_s9 <= state_s8.outgoing_pointer;
     byte_s9 <= read_byte;
     v5_s9 <= v5_map[read_pointer];
-    spare_s9 <= state_s8.spare;
+    fill_upper_s9 <= fill >= 4'd4;
     restart_count_s9 <= state_s8.restart_count;
-    fill_high_s9 <= fill >= 3'd6;
-    fill_low_s9 <= fill <= 3'd2;
+    fill_high_s9 <= fill >= 4'd6;
+    fill_low_s9 <= fill <= 4'd2;
   end
 
   // stage 10: byte assembly and state write-back
@@ -1105,7 +1121,7 @@ module vtx_ptr_gen
 
   always_comb begin
     data = 8'h00;
-    next_state.spare = spare_s9;
+    next_state.fill_upper = fill_upper_s9;
     next_state.restart_count = restart_count_s9;
     next_state.in_service = 1'b0;
     next_state.source_port = source_port_s9;

@@ -529,6 +529,7 @@ module vtx_ptr_gen_tb;
   // source pacing: one source byte for every spe position of the slot that is served
   int pace_skip [4];
   int pace_extra [4];
+  event main_paced;
 
   task automatic pace(input int index);
     if (pace_skip[index] > 0) begin
@@ -621,6 +622,7 @@ module vtx_ptr_gen_tb;
         if (p.index != 0 && p.slot == SlotMain) begin
           pace(0);
           pace(1);
+          -> main_paced;
         end
         if (p.index != 0 && p.slot == SlotVt2) begin
           pace(2);
@@ -1228,6 +1230,38 @@ module vtx_ptr_gen_tb;
       ndf_before = ndf_count[SlotMain];
       pace_skip[0] = main_fill() + 2;
       expect_restart("store run empty", ais_before, ndf_before);
+    end
+
+    // a store filled to eight bytes is read on, and one more byte restarts the slot
+    begin
+      int ais_before;
+      int ndf_before;
+      int fill;
+      int positions;
+      ais_before = ais_bytes[SlotMain];
+      ndf_before = ndf_count[SlotMain];
+      @(main_paced);
+      fill = main_fill();
+      positions = 0;
+      while (fill != 8 && positions < 40) begin
+        pace_extra[0] = (fill < 8) ? 1 : 0;
+        @(main_paced);
+        fill = (fill >= 4 && main_fill() <= 2) ? main_fill() + 8 : main_fill();
+        positions++;
+      end
+      if (fill != 8) begin
+        case_fail($sformatf("store filled to eight bytes: fill %0d after %0d positions", fill, positions));
+      end
+      repeat (4) @(main_paced);
+      if (ais_bytes[SlotMain] != ais_before || ndf_count[SlotMain] != ndf_before) begin
+        case_fail("store filled to eight bytes: main slot restarted");
+      end
+      ais_before = ais_bytes[SlotMain];
+      ndf_before = ndf_count[SlotMain];
+      pace_extra[0] = 1;
+      @(main_paced);
+      pace_extra[0] = 1;
+      expect_restart("store run over", ais_before, ndf_before);
     end
     $display("directed restarts: %0d errors", case_errors);
 
