@@ -85,7 +85,8 @@
       "+test=first_pointer",
       "+test=realign",
       "+test=recentre",
-      "+test=scan_handover"
+      "+test=scan_handover",
+      "+test=full_store"
     ]
   },
   "spec": "doc/specification.rst",

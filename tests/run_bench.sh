@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-tests=${*:-"workload pointer_events connections size_change bursts registers first_pointer realign recentre scan_handover"}
+tests=${*:-"workload pointer_events connections size_change bursts registers first_pointer realign recentre scan_handover full_store"}
 
 rtl="rtl/vtx_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/vtx_pkg.sv$')"
 bench="tb/vtx_model_pkg.sv tb/vtx_port_gen.sv tb/vtx_model.sv tb/khamsin_vtx_tb.sv"
