@@ -219,6 +219,83 @@ foreach load $loads {
 set loads $core_loads
 puts "clock gates by part: $gate_clones clones"
 
+# clock gates by span
+# A gate whose registers spread wider than the span below along either axis gets a clone for
+# each further stretch of that width, in the same way. Its branch is built inside the span, so
+# it has no more levels than a compact one. On the build of this step's first run the 64
+# registers of u_add_queue/g_bank[10] spread over 586 um and got a branch of four levels
+# under a gate already moved to its tap root, and their latest sink set the insertion delay
+# 0.29 ns above that of the build before.
+set gate_span 300.0
+set span_clones 0
+set core_loads {}
+foreach load $loads {
+  lappend core_loads $load
+  set gate [$load getInst]
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set placed {}
+  foreach sink [loads_of $gated_net] {
+    lappend placed [list {*}[location_of [$sink getInst]] $sink]
+  }
+  set xs [lmap entry $placed {lindex $entry 0}]
+  set ys [lmap entry $placed {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $gate_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set groups {}
+  set group {}
+  set start ""
+  foreach entry [lsort -real -index $axis $placed] {
+    set position [lindex $entry $axis]
+    if {$start ne "" && $position - $start > $gate_span} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $position
+    }
+    lappend group [lindex $entry 2]
+  }
+  lappend groups $group
+  set kept 0
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    if {[llength [lindex $groups $index]] > [llength [lindex $groups $kept]]} {
+      set kept $index
+    }
+  }
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set sinks [lindex $groups $index]
+    lassign [centre_of $sinks] x y
+    if {$index == $kept} {
+      $gate setLocation [microns $x] [microns $y]
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_span_$index"]
+    $clone setLocation [microns $x] [microns $y]
+    $clone setPlacementStatus PLACED
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_span_$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    move_loads $sinks $net
+    lappend core_loads [$clone findITerm CLK]
+    incr span_clones
+    puts [format "%s: clone over %.0f um, %d of %d registers" [$gate getName] [expr {max($width, $height)}] \
+      [llength $sinks] [llength $placed]]
+  }
+}
+set loads $core_loads
+puts "clock gates by span: $span_clones clones"
+
 # core taps
 # A tree that splits the whole core geometrically sends its branches back and forth across
 # the macro rows. The core tree therefore starts from three taps, each at the centre of the
