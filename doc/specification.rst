@@ -1364,7 +1364,11 @@ further part, on the same enable, test enable and clock, which takes that
 part's flip-flops; each gate and clone stands at the centre of its
 flip-flops. So no gated branch crosses a macro row. Built without the
 clones, 53 clock nets crossed a row, against 8 in release 1.0, and took the
-channels from the signal nets.
+channels from the signal nets. Within a part, a gate whose flip-flops spread
+over more than 300 um along either axis gets a clone for each further
+stretch of 300 um in the same way, so that its branch has no more levels than
+a compact one. Without them, a gate already hung at its tap root left its
+64 flip-flops, spread over 586 um, 0.29 ns behind the rest of the tree.
 
 A clock gate and its own small tree take 0.6 to 0.9 ns, so a gate's clock
 pin hangs higher in the tree than the ungated flip-flops of its part. Each

@@ -89,6 +89,25 @@ Slot restarts and the scan_en handover
   RTL before the mend case A fails first, so case B's failure before the
   mend is not shown on its own. The unit bench of the generator covers the
   add-side flush alone.
+* The generator counts a store fill of 8 to 10 from one state bit, and the
+  count is exact while the source writes at most three bytes between two
+  positions of a slot. That bound is derived from the bus rates and no check
+  measures it on the testbench's traffic. A store filled past 10 between two
+  positions would read as a fill of 3 or more and go on without a restart.
+* ``test=full_store`` starts port B STS-1 0 at offset 0 and phase 0, chosen
+  by trial so that its tributaries reach NORM soonest and slot 26's second
+  decrement falls inside the run. Before the mend the first restart on a
+  full store came at cycle 529,332 and traffic ends at cycle 555,000, so a
+  change that moves the slots' read timing could move such a restart past
+  the end of the run. Each source justifies twice in the run, so the highest
+  rate is held over one four-multiframe interval per source, and the add
+  bytes of every slot are checked for 170,000 cycles. The run's errors name
+  the AIS bytes; that they came from restarts on full stores was shown by a
+  probe in a scratch copy, which is not kept.
+* No run looks for a plan in which a source justifies twice in one direction
+  while the generator's spacing count still holds its own justification
+  back after an NDF. Such a plan could fill a store past 8, a real overrun,
+  which restarts the slot.
 * The testbench has no way to select ``VT_GROUPS``. ``test=recentre`` was run
   with 56 groups only in a copy with the instances edited, before the mend.
 * ``test=scan_handover`` checks the exact pulse pairs only where shift runs
@@ -232,3 +251,32 @@ judged fanout with the timer, which counts antenna diodes as loads where
 sign-off does not, and timing-driven global
 placement kept 3,747 buffers of its virtual repair. The specification's
 placement repair section gives both fixes.
+
+The head after release 1.3
+--------------------------
+
+The build of commit 1e41044 (run record *Full elastic store and the span of
+gated branches*) leaves these open, besides those of release 1.3 that it
+keeps:
+
+* The standard-cell area is 659,525 um2 against the goal of 655,000 um2,
+  0.7% over, and the goal stands in ``signoff/pending``. Release 1.3 had
+  646,378 um2. The clock tree's cells grew by 8,538 um2, most of them buffers
+  that delay early leaves towards a latest sink 0.1 ns later than in release
+  1.3, the gate clones and clones by part by 1,419 um2, and hold repair by
+  1,573 um2. No area recovery has been run. Two ways were weighed and not
+  tried: a trim goal nearer the skew limit (0.35 ns now, against 0.7 ns), and
+  removing delay buffers on the routed database where skew and hold allow.
+* The clock report fails for nine spare groups, the seven of release 1.3
+  and ``spare_north_1`` and ``spare_north_7``, which have leaf nets with room
+  but no net one level above the leaves with room within 200 um.
+* The clock tree's clones by span were judged on one placement. A span of
+  300 um was not compared with another.
+* Continuous integration took 1,527 s in its rehearsal, run at low priority
+  beside the sign-off run; no rehearsal on an idle machine was run. The
+  eleventh bench run lengthens the mutant runs.
+* The slowest gate-level run took 1,187 s of processor time
+  (``test=pointer_events``, final netlist), against 1,001 s in release 1.3's
+  release run, under the 1,800 s that the patience gives.
+* Survivor 20 of the head's draw is release 1.3's survivor 19, the epoch
+  match of the state write-back, argued above.

@@ -300,6 +300,24 @@ dash means the run did not reach that step.
      - 0 (trial)
      - 0
      - 646,378 um2 of cells, die 3,773,480 um2
+   * - `Full store, first build of the RTL of 5de8b6b <full_store.rst>`_
+     - GDS; ``--only clocks,timing``: clocks failed (clock slew 800.9 ps at one leaf of a gated branch, scan_clk port skew 1.331 ns), slack 57 of 57
+     - +0.000 ns (sign-off's worst over the modes)
+     - \-
+     - 0
+     - +0.001 ns
+     - \-
+     - \-
+     - \-
+   * - `Full store, build of 1e41044 (clones by span) <full_store.rst>`_
+     - GDS, whole sign-off with ``--record``: 29 checks passed, goals failed on cell area (now pending); own clock report failed on nine spare groups
+     - +0.430 ns (+0.143 ns in shift, scan_en to a select latch)
+     - +1.883 ns (flow report)
+     - 0
+     - +0.030 ns (capture)
+     - 0 (global route)
+     - 0
+     - 659,525 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

@@ -1,19 +1,19 @@
 name,figure,value
 khamsin_vtx,bench_add_bytes_per_kcycle,648
 khamsin_vtx,bench_workload_end_ns,4.83749e+06
-khamsin_vtx,cell_area_um2,646378
+khamsin_vtx,cell_area_um2,659525
 khamsin_vtx,core_area_um2,3.68808e+06
 khamsin_vtx,die_area_um2,3.77348e+06
-khamsin_vtx,excepted_endpoints,12662
+khamsin_vtx,excepted_endpoints,12772
 khamsin_vtx,exceptions,28
-khamsin_vtx,hold_slack_ns,0.017316
+khamsin_vtx,hold_slack_ns,0.030237
 khamsin_vtx,max_delays_ns,56.333
 khamsin_vtx,period_ns,8.333
-khamsin_vtx,power_mw,60.2494
-khamsin_vtx,setup_slack_ns,0.226633
-khamsin_vtx,synth_cells,24351
-khamsin_vtx,timed_endpoints,51224
-khamsin_vtx,wire_length_um,2.63576e+06
+khamsin_vtx,power_mw,62.3261
+khamsin_vtx,setup_slack_ns,0.143377
+khamsin_vtx,synth_cells,24289
+khamsin_vtx,timed_endpoints,51463
+khamsin_vtx,wire_length_um,2.73394e+06
 khamsin_vtx_realign,bench_add_bytes_per_kcycle,648
 khamsin_vtx_realign,bench_workload_end_ns,4.83749e+06
 khamsin_vtx_realign,cell_area_um2,681752
