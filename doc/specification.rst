@@ -1372,11 +1372,21 @@ a compact one. Without them, a gate already hung at its tap root left its
 
 A clock gate and its own small tree take 0.6 to 0.9 ns, so a gate's clock
 pin hangs higher in the tree than the ungated flip-flops of its part. Each
-gate moves up its own branch towards its tap to the net whose arrival, plus
-the branch's delay, best meets the mean arrival of the ungated flip-flops
-below that tap. A net without room takes a twin of its driver, placed
-beside it on the same input. Leaves that still arrive early get one buffer
-ahead of their driver in each round.
+gate moves up its own branch towards its tap, and on up the tap's own trunk,
+to the net whose arrival, plus the branch's delay, best meets the mean
+arrival of the ungated flip-flops below that tap. A net of the builder
+without room takes a twin of its driver, placed beside it on the same
+input. A trunk net takes no gate itself: the gate hangs on a twin of the
+trunk buffer that drives the net, fed from that buffer's input, so the
+trunk gains one buffer input and no gate wires. A gated bank of 64
+flip-flops of the add queue in the north band reaches its goal only from
+the trunk above the north tap.
+
+Branches that still arrive early get one buffer ahead of their driver in
+each round, as long as no sink below passes the tree's latest arrival less
+a buffer's delay. The nets are taken from each tree's root down, and a
+delayed net is not descended, so one buffer serves a whole early branch
+rather than one for each of its leaves.
 
 Both clock pins of each SRAM hang on a buffer of their own, beside the
 driver of its input net, so that the wire to the pins loads that buffer
@@ -1875,9 +1885,13 @@ eight loads. It fails when a group has no such net one level above. The
 tree keeps such room: where a group has none after the builder and the gate
 moves, the nearest full net one level above the leaves within 200 um is
 split by a twin of its driver, which takes the half of its loads nearest the
-group, and the leaf trimming balances the result. The build of commit
-4e567cd split one net, for ``spare_north_12``, where every nearby net was a
-full bank clock of the add queue.
+group, and the trimming of early branches balances the result. The twin
+stands beside the driver, on the driver's input, or on a twin of the input's
+driver where that input is full. Where no net one level above the leaves
+comes within 200 um at all, because the leaves near the group are driven
+from further away, the nearest leaf net within 200 um is split in the same
+way, and its twin stands at the centre of the loads that it takes, so that
+the net above gains a load near the group and keeps room.
 
 Cell area
 ~~~~~~~~~

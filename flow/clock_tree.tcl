@@ -572,14 +572,18 @@ for {set round 0} {$round < 4} {incr round} {
 # clock gates
 # A gated branch adds the gate and its own tree, about 0.6 to 0.9 ns, so its sinks would
 # arrive late. Each gate's clock pin moves up its own branch of the core tree, from the leaf
-# that the builder gave it towards the tap, to the net whose arrival plus the branch's delay
-# best meets the mean arrival of the ungated flops below that tap. A late branch counts twice
-# against an early one, because the early leaves are delayed afterwards while the latest sink
-# sets the insertion delay. Staying on its own branch keeps the gate near the driver it hangs
-# on, and the trunks above the taps stay free of gates. A net without room gets a twin of its
-# driver beside it on the same input. Later passes correct for the load that the earlier ones
-# added. A search of the whole tree instead picked nets up to 1.4 mm away on another tap, and
-# gates hung on the trunks of the outer taps slowed them by up to 0.3 ns.
+# that the builder gave it towards the tap and on up the tap's own trunk, to the net whose
+# arrival plus the branch's delay best meets the mean arrival of the ungated flops below that
+# tap. A late branch counts twice against an early one, because the early leaves are delayed
+# afterwards while the latest sink sets the insertion delay. Staying on its own branch keeps
+# the gate near the driver it hangs on. A net of the builder without room gets a twin of its
+# driver beside it on the same input. A trunk net takes no gate itself: the gate hangs on a
+# twin of the trunk buffer that drives the net, on that buffer's input, so the trunk carries
+# one more buffer input and no gate wires. A gate on the tap root itself arrives about 0.1 ns
+# later than one on such a twin, through the root's wires and loads, and a gated branch of
+# 64 registers on an outer tap still arrives up to 0.47 ns after its goal from there; from the
+# trunk above the tap it meets the goal. Later passes correct for the load that the earlier
+# ones added. A search of the whole tree instead picked nets up to 1.4 mm away on another tap.
 set gate_tolerance 0.08
 set gate_passes 3
 
@@ -588,8 +592,13 @@ proc is_trunk {net} {
   return [string match core_* [$driver getName]]
 }
 
-# ancestors of each gate's first leaf, up to and with the tap's root net
+# ancestors of each gate's first leaf, up to and with the tap's root net, and on up the tap's
+# own trunk and balance buffers to the shared root of the taps, which is left out
+proc is_shared_root {net} {
+  return [string match core_trunk_* [[[driver_of $net] getInst] getName]]
+}
 set gate_branches {}
+set gate_taps {}
 foreach gate $gated {
   set net [[$gate findITerm CLK] getNet]
   set path [list $net]
@@ -601,6 +610,14 @@ foreach gate $gated {
     set net [[$driver findITerm A] getNet]
     lappend path $net
   }
+  dict set gate_taps $gate $net
+  while {[is_trunk $net] && ![is_shared_root $net]} {
+    set net [[[[driver_of $net] getInst] findITerm A] getNet]
+    if {![is_trunk $net] || [is_shared_root $net]} {
+      break
+    }
+    lappend path $net
+  }
   dict set gate_branches $gate $path
 }
 
@@ -609,8 +626,7 @@ foreach gate $gated {
 # hang 0.3 to 0.7 ns later on the trunk than the spine tap, so a goal over the whole core
 # sent their gates to the tap roots and left them up to 0.8 ns late there.
 set goals {}
-dict for {gate path} $gate_branches {
-  set tap [lindex $path end]
+dict for {gate tap} $gate_taps {
   if {[dict exists $goals $tap]} {
     continue
   }
@@ -633,6 +649,13 @@ proc room_on {net limit} {
   if {[llength [loads_of $net]] < $limit} {
     return $net
   }
+  return [new_twin $net $limit]
+}
+
+# A twin of a net's driver with room, beside the driver on the same input, taken from those
+# made before or new.
+proc new_twin {net limit} {
+  global twins
   if {[dict exists $twins $net]} {
     foreach twin [dict get $twins $net] {
       if {[llength [loads_of $twin]] < $limit} {
@@ -649,6 +672,29 @@ proc room_on {net limit} {
   return $twin
 }
 
+# A trunk net's twin takes its input from the trunk net above directly, which has one or two
+# loads, so that the twin does not start a twin of every trunk buffer above it.
+proc trunk_twin {net limit} {
+  global twins
+  if {[dict exists $twins $net]} {
+    foreach twin [dict get $twins $net] {
+      if {[llength [loads_of $twin]] < $limit} {
+        return $twin
+      }
+    }
+  }
+  set driver [[driver_of $net] getInst]
+  set input [[$driver findITerm A] getNet]
+  if {[llength [loads_of $input]] >= $limit} {
+    return [new_twin $net $limit]
+  }
+  lassign [location_of $driver] x y
+  set count [expr {[dict exists $twins $net] ? [llength [dict get $twins $net]] : 0}]
+  set twin [add_buffer "[$driver getName]_gate_twin_$count" [[$driver getMaster] getName] $x $y $input]
+  dict lappend twins $net $twin
+  return $twin
+}
+
 set twins {}
 for {set pass 0} {$pass < $gate_passes} {incr pass} {
   set moved 0
@@ -659,7 +705,7 @@ for {set pass 0} {$pass < $gate_passes} {incr pass} {
     foreach sink $branch_sinks {
       lappend branch_times [arrival $sink core_clk]
     }
-    set goal [dict get $goals [lindex [dict get $gate_branches $gate] end]]
+    set goal [dict get $goals [dict get $gate_taps $gate]]
     set error [expr {[mean $branch_times] - $goal}]
     if {abs($error) < $gate_tolerance} {
       continue
@@ -679,7 +725,7 @@ for {set pass 0} {$pass < $gate_passes} {incr pass} {
       continue
     }
     $clock_pin disconnect
-    set target [room_on $chosen $fanout_limit]
+    set target [expr {[is_trunk $chosen] ? [trunk_twin $chosen $fanout_limit] : [room_on $chosen $fanout_limit]}]
     $clock_pin connect $target
     incr moved
     puts [format "%s: %+.3f ns from the goal, clock pin from %s to %s" [$gate getName] $error \
@@ -690,7 +736,7 @@ for {set pass 0} {$pass < $gate_passes} {incr pass} {
 }
 
 # Leaves that lost their last load to a moved gate are removed, up the tree as far as a buffer
-# drives nothing.
+# drives nothing, and so are twins that a later pass left without a gate.
 set removed 1
 set dropped 0
 while {$removed} {
@@ -698,7 +744,7 @@ while {$removed} {
   foreach net [lindex [tree_nets $core_top] 0] {
     set driver [[driver_of $net] getInst]
     if {[llength [loads_of $net]] == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]
-        && ![string match core_* [$driver getName]]} {
+        && (![string match core_* [$driver getName]] || [string match *_gate_twin_* [$driver getName]])} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
       incr removed
@@ -728,11 +774,13 @@ proc all_sinks {root} {
   return $sinks
 }
 
-# early leaves
-# A leaf whose first sink arrives more than the goal ahead of the latest sink of its tree gets
-# one more buffer ahead of its driver in each round, as long as the last sink below that
-# driver stays a buffer's delay short of the latest arrival. This narrows the skew from below
-# and leaves the insertion delay as it is.
+# early branches
+# A net whose earliest sink arrives more than the goal ahead of the latest sink of its tree gets
+# one more buffer ahead of its driver in each round, as long as the last sink below it stays a
+# buffer's delay short of the latest arrival. The nets are taken from the root down, and a net
+# that is delayed is not descended, so one buffer serves a whole early branch rather than one
+# for each of its leaves. This narrows the skew from below and leaves the insertion delay as it
+# is. Trunk nets and the outputs of clock gates are not delayed; the branches below them are.
 proc trim_leaves {root clock goal step} {
   set ceiling ""
   for {set round 0} {$round < 5} {incr round} {
@@ -741,33 +789,47 @@ proc trim_leaves {root clock goal step} {
     foreach sink [all_sinks $root] {
       set time [arrival $sink $clock]
       set net [$sink getNet]
-      if {![dict exists $first $net] || $time < [dict get $first $net]} {
-        dict set first $net $time
-      }
-      while {$net ne $root} {
-        if {[dict exists $below $net] && [dict get $below $net] >= $time} {
+      while {1} {
+        if {![dict exists $first $net] || $time < [dict get $first $net]} {
+          dict set first $net $time
+        }
+        if {![dict exists $below $net] || $time > [dict get $below $net]} {
+          dict set below $net $time
+        }
+        if {$net eq $root} {
           break
         }
-        dict set below $net $time
         set driver [[driver_of $net] getInst]
         set net [[$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
       }
     }
     if {$ceiling eq ""} {
-      set ceiling [tcl::mathfunc::max {*}[dict values $below]]
+      set ceiling [dict get $below $root]
     }
     set added 0
-    dict for {net time} $first {
-      set driver [[driver_of $net] getInst]
-      if {$ceiling - $time <= $goal || [dict get $below $net] + $step > $ceiling
-          || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set pending [list $root]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {![dict exists $first $net]} {
         continue
       }
-      delay_leaf $net "[$net getName]_delay_$round"
-      incr added
+      set driver [[driver_of $net] getInst]
+      if {$net ne $root && ![is_trunk $net] && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+          && $ceiling - [dict get $first $net] > $goal && [dict get $below $net] + $step <= $ceiling} {
+        delay_leaf $net "[$net getName]_delay_$round"
+        incr added
+        continue
+      }
+      foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
     }
-    puts [format "%s round %d: latest %.3f ns, %d leaves delayed" [$root getName] $round \
-      [tcl::mathfunc::max {*}[dict values $below]] $added]
+    puts [format "%s round %d: latest %.3f ns, %d branches delayed" [$root getName] $round \
+      [dict get $below $root] $added]
     if {!$added} {
       break
     }
@@ -788,9 +850,13 @@ proc delay_leaf {net name} {
 # room for spare clock cells
 # A spare clock gate or buffer that a later change brings in hangs on a net one level above the
 # leaves, so that it arrives level with them. Where no such net within 200 um of a spare group
-# has room under the fanout limit, the nearest full one is split: a twin of its driver on the
-# same input takes the half of its loads nearest the group, and the early leaves are trimmed
-# below with the rest.
+# has room under the fanout limit, the nearest full one is split: a twin of its driver takes the
+# half of its loads nearest the group, and the early leaves are trimmed below with the rest.
+# The twin stands beside the driver, on the driver's input, or on a twin of the input's driver
+# where that input is full. Where no net one level above the leaves comes within 200 um at all,
+# because the leaves near the group are driven from further away, the nearest leaf net is split
+# in the same way, with its twin at the centre of the half of the loads that it takes, so that
+# the net above gains a load near the group and keeps room.
 proc core_nets {root} {
   set all {}
   set roots [list $root]
@@ -875,13 +941,26 @@ dict for {group members} $spare_groups {
     continue
   }
   set done 0
+  set reasons {}
   foreach entry [lsort -real -index 0 $full] {
     set net [lindex $entry 1]
     set driver [[driver_of $net] getInst]
-    set input [[$driver findITerm A] getNet]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [is_trunk $net]
-        || [llength [loads_of $input]] >= $fanout_limit} {
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      lappend reasons "[$net getName] driven by [[$driver getMaster] getName]"
       continue
+    }
+    if {[is_trunk $net]} {
+      lappend reasons "[$net getName] on a trunk"
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[llength [loads_of $input]] >= $fanout_limit} {
+      set upper [[driver_of $input] getInst]
+      if {![string match sg13g2_buf_* [[$upper getMaster] getName]]} {
+        lappend reasons "[$net getName] fed from a full net driven by [[$upper getMaster] getName]"
+        continue
+      }
+      set input [room_on $input $fanout_limit]
     }
     set loads {}
     foreach load [loads_of $net] {
@@ -901,8 +980,55 @@ dict for {group members} $spare_groups {
     set done 1
     break
   }
+  if {!$done && ![llength $full]} {
+    set near {}
+    foreach net $nets {
+      set driver [[driver_of $net] getInst]
+      if {![dict exists $leaf_nets [$net getName]] || [is_trunk $net] || [llength [loads_of $net]] < 2
+          || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set nearest 1e9
+      foreach load [loads_of $net] {
+        set nearest [expr {min($nearest, [pin_distance $load $x $y])}]
+      }
+      if {$nearest <= $spare_reach} {
+        lappend near [list $nearest $net]
+      }
+    }
+    foreach entry [lsort -real -index 0 $near] {
+      set net [lindex $entry 1]
+      set driver [[driver_of $net] getInst]
+      set input [[$driver findITerm A] getNet]
+      if {[llength [loads_of $input]] >= $fanout_limit - 1} {
+        if {![string match sg13g2_buf_* [[[[driver_of $input] getInst] getMaster] getName]]} {
+          lappend reasons "leaf [$net getName] fed from a full net"
+          continue
+        }
+        set input [new_twin $input $fanout_limit]
+      }
+      set loads {}
+      foreach load [loads_of $net] {
+        lappend loads [list [pin_distance $load $x $y] $load]
+      }
+      set moved {}
+      foreach pair [lrange [lsort -real -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]] {
+        lappend moved [lindex $pair 1]
+      }
+      lassign [centre_of $moved] twin_x twin_y
+      set twin [add_buffer "[string range $group 6 end]_room_twin_0" sg13g2_buf_8 $twin_x $twin_y $input]
+      move_loads $moved $twin
+      lappend above $input
+      puts [format "%s: leaf %s split, %d loads to %s at %.0f %.0f um, fed from %s" $group [$net getName] \
+        [llength $moved] [$twin getName] $twin_x $twin_y [$input getName]]
+      incr split
+      set done 1
+      break
+    }
+  }
   if {!$done} {
-    puts "$group: no full net one level above the leaves within $spare_reach um can be split"
+    puts "$group: no net near the leaves within $spare_reach um can be split\
+      ([llength $full] full nets one level above: [join $reasons {; }])"
   }
 }
 puts "room for spare clock cells: $split nets split"
