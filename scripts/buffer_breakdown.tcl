@@ -29,15 +29,17 @@ if {$eco_stages ne ""} {
 # Each step names its cells with a prefix of its own. The first matching pattern decides, and
 # the stage where the cell first appears tells the placement, tree, repair, global route and
 # ECO steps apart where they share a prefix.
+# The tree stage names a delay buffer after the net that it delays, which may be any net of a
+# tree below its trunk, so the delays are matched by their ending, ahead of the tree's own names.
 set causes {
+  "clock delay" {
+    {_(delay|align)_[0-9]+$} {_scan_delay_[0-9]+_[0-9]+$} {^(eco_)?capture_delay_[0-9]+$}
+    {^core_(spine|north|south)_balance_[0-9]+_[0-9]+$}
+  }
   "clock tree" {
     {^(core|pkt|reg|scan)_clk_port$} {^(core_trunk|core_spine|core_north|core_south)_[0-9]+$}
     {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$} {^sram_clock_[0-9]+$}
     {^clkbuf} {^clkload}
-  }
-  "clock delay" {
-    {^clknet.*_(delay|align)_[0-9]+$} {_scan_delay_[0-9]+_[0-9]+$} {^(eco_)?capture_delay_[0-9]+$}
-    {^core_(spine|north|south)_balance_[0-9]+_[0-9]+$}
   }
   "hold repair" {{^hold[0-9]+$}}
   "placement repair" {{^place[0-9]+$}}
