@@ -328,7 +328,10 @@ as committed with this table.
        whole rows of groups at a 200 um pitch, and 15,431 um2. The leaf
        buffers of the clock tree are sized to their loads.
      - the sign-off goal on ``cell_area_um2``: 646,378 um2 in the release
-       run of release 1.3 (650,314 um2 on the first build, commit 4e567cd);
+       run of release 1.3 (650,314 um2 on the first build, commit 4e567cd),
+       and 652,037 um2 on the head's build of commit 2ac7a5a, after 659,525
+       um2 on that of 1e41044, whose clock tree delayed early leaves one by
+       one;
        the spare section of the buffer breakdown (groups by region, cells by
        function, area) on each final layout
    * - A2
@@ -362,7 +365,10 @@ as committed with this table.
        FAILS for seven groups at the east ends of the bands, which have no
        core_clk net within 200 um, since placement without routability
        inflation leaves those ends without logic (open, in the known
-       weaknesses)
+       weaknesses). On the head's build of commit 2ac7a5a the same seven
+       fail; ``spare_north_1`` and ``spare_north_7``, which had no net one
+       level above within 200 um on the build of 1e41044, have one with room
+       by the tree stage's leaf split
    * - A4
      - The expected tie count rested on the synthesized netlist's 2,913
        constant pins, while the scan-inserted database has about 5,000 tied

@@ -1378,9 +1378,9 @@ arrival of the ungated flip-flops below that tap. A net of the builder
 without room takes a twin of its driver, placed beside it on the same
 input. A trunk net takes no gate itself: the gate hangs on a twin of the
 trunk buffer that drives the net, fed from that buffer's input, so the
-trunk gains one buffer input and no gate wires. A gated bank of 64
-flip-flops of the add queue in the north band reaches its goal only from
-the trunk above the north tap.
+trunk gains one buffer input and no gate wires. In the build of commit
+2ac7a5a five gated banks of 64 flip-flops of the add queue in the north
+band hang on a twin of the trunk buffer one above the north tap.
 
 Branches that still arrive early get one buffer ahead of their driver in
 each round, as long as no sink below passes the tree's latest arrival less

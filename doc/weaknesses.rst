@@ -255,28 +255,38 @@ placement repair section gives both fixes.
 The head after release 1.3
 --------------------------
 
-The build of commit 1e41044 (run record *Full elastic store and the span of
-gated branches*) leaves these open, besides those of release 1.3 that it
-keeps:
+The build of commit 2ac7a5a (run records *Full elastic store and the span of
+gated branches* and *Cell area and spare clock room of the full-store
+layout*) leaves these open, besides those of release 1.3 that it keeps:
 
-* The standard-cell area is 659,525 um2 against the goal of 655,000 um2,
-  0.7% over, and the goal stands in ``signoff/pending``. Release 1.3 had
-  646,378 um2. The clock tree's cells grew by 8,538 um2, most of them buffers
-  that delay early leaves towards a latest sink 0.1 ns later than in release
-  1.3, the gate clones and clones by part by 1,419 um2, and hold repair by
-  1,573 um2. No area recovery has been run. Two ways were weighed and not
-  tried: a trim goal nearer the skew limit (0.35 ns now, against 0.7 ns), and
-  removing delay buffers on the routed database where skew and hold allow.
-* The clock report fails for nine spare groups, the seven of release 1.3
-  and ``spare_north_1`` and ``spare_north_7``, which have leaf nets with room
-  but no net one level above the leaves with room within 200 um.
+* The cell area stands at 652,037 um2, 2,963 um2 (0.45%) under the goal of
+  655,000 um2, against 646,378 um2 in release 1.3. No breakdown against
+  release 1.3 was made, and no further recovery was tried.
+* The core clock skew is 0.628 ns against the limit of 0.7 ns (0.601 ns in
+  the build of 1e41044). The earliest sinks are SRAM clock pins, 0.157 to
+  0.163 ns ahead of their capture flip-flops, so the skew follows the margin
+  that the tree leaves for those pins.
+* The scan_en path to the core select latch borrows 0.233 ns from the
+  latch's opening edge in the flow's shift report, and sign-off's slack
+  check reads 0 ns there (slow corner); the build of 1e41044 had +0.235 ns
+  in the flow's report and +0.143 ns in sign-off's, without borrowing. The
+  last stages of that path, from the scan_en logic to the latch, came out
+  longer in this run's repair (an inverter driving 0.198 pF and a wire
+  buffer driving 0.171 pF). The latch stays open for the 20 ns of scan_clk's
+  low phase, so the borrowed time moves the select within that phase; no
+  ECO on the path was tried.
+* The room step's leaf split for ``spare_north_1`` and ``spare_north_7``
+  moves half the flip-flops of one leaf each onto a new buffer at their
+  centre; it was judged on this one placement.
 * The clock tree's clones by span were judged on one placement. A span of
   300 um was not compared with another.
-* Continuous integration took 1,527 s in its rehearsal, run at low priority
-  beside the sign-off run; no rehearsal on an idle machine was run. The
-  eleventh bench run lengthens the mutant runs.
-* The slowest gate-level run took 1,187 s of processor time
-  (``test=pointer_events``, final netlist), against 1,001 s in release 1.3's
-  release run, under the 1,800 s that the patience gives.
+* Continuous integration passed in 1,166 s on commit a7ec12c, within the
+  20-minute aim by 34 s; the eleventh bench run lengthens the mutant runs.
+  The clock tree stage is not among its checks, and no rehearsal was run for
+  commit 2ac7a5a.
+* The slowest gate-level run took 1,199 s of processor time
+  (``test=pointer_events``, final netlist, in the release-mode run of the
+  build of 2ac7a5a), against 1,001 s in release 1.3's release run, under the
+  1,800 s that the patience gives.
 * Survivor 20 of the head's draw is release 1.3's survivor 19, the epoch
   match of the state write-back, argued above.

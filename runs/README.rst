@@ -318,6 +318,24 @@ dash means the run did not reach that step.
      - 0 (global route)
      - 0
      - 659,525 um2 of cells, die 3,773,480 um2
+   * - `Cell area and spare clock room, build of 2ac7a5a <clock_area_room.rst>`_
+     - GDS from the clock tree stage; ``--only`` subset with ``--record``: every check run passed but goals (no bench figure in the subset), cell area item passed; own clock report failed on release 1.3's seven spare groups
+     - +0.418 ns (0 ns in shift, scan_en to a select latch, with time borrowed)
+     - +1.911 ns (flow report)
+     - 0
+     - +0.030 ns (capture)
+     - 0 (global route)
+     - 0 (router)
+     - 652,037 um2 of cells, die 3,773,480 um2
+   * - `Cell area and spare clock room, release-mode run <clock_area_room.rst>`_
+     - the same build, whole sign-off with ``--release``: SIGNOFF PASS, 31 checks, nothing pending; own clock report failed on release 1.3's seven spare groups, buffer breakdown on one delay name (mended after)
+     - +0.418 ns (0 ns in shift, scan_en to a select latch, with time borrowed)
+     - +1.911 ns (flow report)
+     - 0
+     - +0.030 ns (capture)
+     - 0 (global route)
+     - 0
+     - 652,037 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its
