@@ -1891,7 +1891,17 @@ driver where that input is full. Where no net one level above the leaves
 comes within 200 um at all, because the leaves near the group are driven
 from further away, the nearest leaf net within 200 um is split in the same
 way, and its twin stands at the centre of the loads that it takes, so that
-the net above gains a load near the group and keeps room.
+the net above gains a load near the group and keeps room. Where no leaf net
+comes within 200 um either, because no logic of the function lies near the
+group (the east ends of the bands, where the placement leaves rows empty),
+the nearest net one level above the leaves with room for two more loads
+gets a tap: an sg13g2_buf_8 whose input is on that net and whose output is
+left open, placed 160 um from the group's centre on the way to the net. A
+later change wires the spare flip-flop or clock gate to the tap's output,
+which then arrives level with the other leaves. Another group counts a tap
+only within those 160 um, so that legalization keeps it within 200 um of
+every group it serves. A tap is neither a net nor a sink of the tree: the
+trimming of early branches and the arrival figures leave it out.
 
 Cell area
 ~~~~~~~~~

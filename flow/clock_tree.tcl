@@ -440,13 +440,17 @@ proc distance {inst x y} {
 }
 
 # The nets of a tree below its root, down to the clock gates, and the sink pins on them. The
-# builder's dummy loads, buffers with no output net, count as sinks.
+# builder's dummy loads, buffers with no output net, count as sinks; the room taps of spare
+# groups, which have no output net either, are neither nets nor sinks.
 proc tree_nets {root} {
   set nets [list $root]
   set sinks {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach load [loads_of [lindex $nets $index]] {
       set inst [$load getInst]
+      if {[string match *_room_tap_0 [$inst getName]]} {
+        continue
+      }
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
           && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm X] getNet]
@@ -856,7 +860,12 @@ proc delay_leaf {net name} {
 # where that input is full. Where no net one level above the leaves comes within 200 um at all,
 # because the leaves near the group are driven from further away, the nearest leaf net is split
 # in the same way, with its twin at the centre of the half of the loads that it takes, so that
-# the net above gains a load near the group and keeps room.
+# the net above gains a load near the group and keeps room. Where no leaf net comes within 200 um
+# either, since no logic lies near the group, the nearest net one level above the leaves with
+# room for two more loads gets a tap: a leaf buffer with no output net, 160 um from the group on
+# the way to that net, which a later change wires to the spare flip-flop or clock gate. Another
+# group counts a tap only within those 160 um, which leaves 40 um for later legalization. The tap
+# is neither a net nor a sink of the tree, so the trim and the arrivals leave it out.
 proc core_nets {root} {
   set all {}
   set roots [list $root]
@@ -879,6 +888,8 @@ proc pin_distance {iterm x y} {
 }
 
 set spare_reach 200.0
+set spare_tap_reach 160.0
+set tapped 0
 set leaf_nets {}
 set nets [core_nets $core_top]
 foreach net $nets {
@@ -926,7 +937,11 @@ dict for {group members} $spare_groups {
   foreach net $above {
     set nearest 1e9
     foreach iterm [$net getITerms] {
-      set nearest [expr {min($nearest, [pin_distance $iterm $x $y])}]
+      set reach [pin_distance $iterm $x $y]
+      if {[string match *_room_tap_0 [[$iterm getInst] getName]] && $reach > $spare_tap_reach} {
+        continue
+      }
+      set nearest [expr {min($nearest, $reach)}]
     }
     if {$nearest > $spare_reach} {
       continue
@@ -1026,12 +1041,45 @@ dict for {group members} $spare_groups {
       break
     }
   }
+  if {!$done && ![llength $full] && ![llength $near]} {
+    set candidates {}
+    foreach net $above {
+      set driver [[driver_of $net] getInst]
+      if {[is_trunk $net] || [llength [loads_of $net]] > $fanout_limit - 2
+          || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        set reach [pin_distance $iterm $x $y]
+        if {$nearest eq "" || $reach < [lindex $nearest 0]} {
+          set nearest [list $reach {*}[location_of [$iterm getInst]]]
+        }
+      }
+      lappend candidates [list {*}$nearest $net]
+    }
+    if {[llength $candidates]} {
+      lassign [lindex [lsort -real -index 0 $candidates] 0] reach pin_x pin_y net
+      set share [expr {($reach - $spare_tap_reach) / $reach}]
+      set tap_x [expr {$pin_x + ($x - $pin_x) * $share}]
+      set tap_y [expr {$pin_y + ($y - $pin_y) * $share}]
+      set name "[string range $group 6 end]_room_tap_0"
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      $tap setLocation [microns $tap_x] [microns $tap_y]
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect $net
+      puts [format "%s: no clock net within %.0f um, tap %s at %.0f %.0f um on %s, whose nearest pin is %.0f um away" \
+        $group $spare_reach $name $tap_x $tap_y [$net getName] $reach]
+      incr tapped
+      set done 1
+    }
+  }
   if {!$done} {
     puts "$group: no net near the leaves within $spare_reach um can be split\
       ([llength $full] full nets one level above: [join $reasons {; }])"
   }
 }
-puts "room for spare clock cells: $split nets split"
+puts "room for spare clock cells: $split nets split, $tapped taps"
 estimate_parasitics -placement
 
 set core_ceiling [trim_leaves $core_top core_clk $core_skew_goal $delay_step]

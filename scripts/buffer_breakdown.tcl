@@ -38,7 +38,8 @@ set causes {
   }
   "clock tree" {
     {^(core|pkt|reg|scan)_clk_port$} {^(core_trunk|core_spine|core_north|core_south)_[0-9]+$}
-    {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$} {^sram_clock_[0-9]+$}
+    {^packet_trunk_[0-9]+$} {^packet_(west|east)$} {^scan_west_[0-9]+$} {_twin_[0-9]+$} {_room_tap_[0-9]+$}
+    {^sram_clock_[0-9]+$}
     {^clkbuf} {^clkload}
   }
   "hold repair" {{^hold[0-9]+$}}
