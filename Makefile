@@ -187,7 +187,7 @@ check-routed: $(FINAL)
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FINAL) flow/settings.tcl \
 		| tee $(FLOW_DIR)/reports/check_routed.rpt
 
-own-checks: clock-report clock-paths check-routed fast-clocking buffer-breakdown gate-enables-final
+own-checks: clock-report clock-paths check-routed fast-clocking buffer-breakdown gate-enables-final antenna-strict
 
 # Each bad case is the final layout with one fault put in by a script under tests/cases, and
 # must fail for its own reason.
@@ -210,7 +210,7 @@ check-routed-bad: $(FINAL)
 	grep "^FAIL pin pkt_out\[0\] is on the north edge, not east" $(FLOW_DIR)/reports/routed_pin_edge.log
 
 own-checks-bad: clock-report-bad clock-paths-bad check-routed-bad fast-clocking-bad buffer-breakdown-bad sram-hold-bad \
-	interp-collision-bad gate-enables-bad gating-bad rx-flag-bad spare-room-bad
+	interp-collision-bad gate-enables-bad gating-bad rx-flag-bad spare-room-bad antenna-strict-bad
 
 # sign-off
 # The whole run of the command, then the project's own checks, netlist simulations and the

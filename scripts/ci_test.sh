@@ -25,7 +25,7 @@ check() {
 # placed design run one at a time, because each make judges the stage stamps.
 rm -f build/ci/*.result
 (check unit_benches scripts/run_unit_tests.sh; check gating_bad_cases make gating-bad
-  check rx_flag_bad_case make rx-flag-bad) &
+  check rx_flag_bad_case make rx-flag-bad; check antenna_bad_case make antenna-strict-bad) &
 check signoff_function make rtl-checks CHECK_JOBS=6 &
 check placement make place
 check signoff_early make early
@@ -37,7 +37,7 @@ wait
 
 passed=0
 failed=0
-for name in unit_benches gating_bad_cases rx_flag_bad_case signoff_function placement signoff_early floorplan \
+for name in unit_benches gating_bad_cases rx_flag_bad_case antenna_bad_case signoff_function placement signoff_early floorplan \
     floorplan_bad_cases gate_enables gate_enables_bad_case; do
   if [ -f build/ci/$name.result ]; then
     cat build/ci/$name.result
