@@ -67,9 +67,9 @@ $(eval $(call stamp,detail_place,$(RESULTS)/3_1_global.odb flow/detail_place.tcl
 $(eval $(call stamp,chains,$(RESULTS)/3_2_placed.odb flow/chains.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,clock_tree,$(RESULTS)/3_3_chains.odb flow/clock_tree.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,repair,$(RESULTS)/4_1_cts.odb flow/repair.tcl $(FLOW_SDC) $(COMMON_TCL)))
-$(eval $(call stamp,global_route,$(RESULTS)/4_2_repair.odb flow/global_route.tcl $(FLOW_SDC) $(COMMON_TCL)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_2_repair.odb flow/global_route.tcl flow/sram_diodes.tcl $(FLOW_SDC) $(COMMON_TCL)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl $(COMMON_TCL)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SDC) constraints/shift.sdc $(COMMON_TCL)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl flow/sram_diodes.tcl $(FLOW_SDC) constraints/shift.sdc $(COMMON_TCL)))
 $(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/final.tcl $(COMMON_TCL)))
 
 # synthesis

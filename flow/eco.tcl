@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/open.tcl
+source flow/sram_diodes.tcl
 
 set mode $::env(MODE)
 set reports $::env(FLOW_DIR)/reports
@@ -133,12 +134,14 @@ proc start_change {} {
 }
 
 # Cells that repair did not add or resize stay where they are, so only the new and resized
-# cells move and the rest of the routing stays valid. The nets whose pins changed or moved lose
+# cells move and the rest of the routing stays valid. An SRAM input that repair has put behind a
+# new buffer gets its diode first. The nets whose pins changed or moved lose
 # their wires, so that the router routes them again from their new guides. After repair they are
 # estimated again where legalization left them. After sizing they keep their extracted values,
 # on which the sizes were chosen, because estimate_parasitic_net crashed at that point in a trial.
 proc route_changes {masters pins_before label suffix estimate} {
   global mode reports
+  sram_input_diodes
   set block [ord::get_db_block]
   set added 0
   set locked {}
