@@ -1740,6 +1740,41 @@ takes the diodes off their nets while its electrical repair runs. The timer
 counts a diode as a load, and for that reason release 1.2's ECO added 67
 repair buffers on nets that sign-off passes.
 
+Antennas
+~~~~~~~~
+
+The router's antenna checker (``check_antennas``) and sign-off's antenna
+check, which runs it, count a driver or diode on a net whatever metal joins
+it, and they see an SRAM only through its view. The kit's antenna deck also
+passes a gate once any diode is on its net. A gate is protected while a
+layer is etched only by a diode or driver that this layer or a lower one
+joins to it, so a net whose driver joins only through a higher metal can
+break the kit's rule (Ant.b: cumulative metal area over gate area at most
+200) in the layout while all three pass it. The SRAMs add their own wire:
+an SRAM input's cumulative ratio inside the macro is 4 to 82 by its view
+(ANTENNAMAXAREACAR), highest on the address pins.
+
+Two measures follow. At the global route stage, once its repair is done,
+each SRAM input on a net of the function gets an ``sg13g2_antennanp`` in the
+row beside its pin where an estimate of its ratio exceeds 160, four fifths
+of the limit, and no diode on the net lies within 30 um of the pin. The
+estimate is the pin's own ratio plus the metal of twice the net's
+half-perimeter in wire 0.2 um wide over the pin's gate area. The design is
+then routed again in full. The ECO stage places the same diodes after each
+of its changes, since a buffer that repair puts ahead of a pin leaves the
+diode behind it. Tied inputs have their tie within one cluster of the pin
+and get none, and neither do the gates that the SRAM outputs drive. After
+that the router's checker repairs what it finds, with a margin of 20% on the
+ratio at global routing.
+
+The own check ``make antenna-strict`` runs a copy of the kit's antenna deck
+on the final GDS, with the gates and metal inside the SRAMs. The copy is
+made at run time with three edits, so that a layer's metal counts against a
+gate only where no diode or driver is joined by that layer or a lower one.
+Every marker fails the check, and each is named by the instance that holds
+it. Its bad case, an inverter with 300 um of Metal1 on its input, fails
+with a ratio of 410 on Metal1.
+
 Spare cells
 ~~~~~~~~~~~
 
