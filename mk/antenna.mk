@@ -29,7 +29,7 @@ antenna-strict: $(RESULTS)/6_final.gds $(ANTENNA_DIR)/strict.drc
 		| tee $(FLOW_DIR)/reports/antenna_strict.rpt
 
 # The bad case is an inverter whose input carries 300 um of Metal1 and nothing else, and must
-# fail on Metal1 with a ratio of about 410.
+# fail on Metal1 with a ratio of 410.28.
 antenna-strict-bad: $(ANTENNA_DIR)/strict.drc
 	$(PYTHON_EXE) tests/cases/antenna_long_wire/make_gds.py \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ANTENNA_DIR)/long_wire.gds
@@ -37,4 +37,4 @@ antenna-strict-bad: $(ANTENNA_DIR)/strict.drc
 	$(ANTENNA_KLAYOUT) -rd input=$(abspath $(ANTENNA_DIR))/long_wire.gds -rd topcell=antenna_long_wire \
 		-rd report=$(abspath $(ANTENNA_DIR))/long_wire.lyrdb > $(ANTENNA_DIR)/long_wire_deck.log 2>&1
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/long_wire.lyrdb > $(ANTENNA_DIR)/long_wire.log 2>&1 || true
-	grep "^FAIL Ant.b_Metal1 ratio 410 at" $(ANTENNA_DIR)/long_wire.log
+	grep "^FAIL Ant.b_Metal1 ratio 410.28 at" $(ANTENNA_DIR)/long_wire.log

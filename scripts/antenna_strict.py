@@ -4,11 +4,14 @@ The strict copy of the kit's antenna deck counts a layer's metal against a gate 
 diode or driver is joined to that gate by that layer or a lower one; the kit's own deck passes a
 gate once any diode is on the net, whatever layer joins it. Every marker of the copy is a gate
 whose cumulative ratio reached the kit's limit (Ant.b, 200, and the via and poly rules).
+A marker with a ratio above 220 fails. One from 200 to 220 is listed as a NOTE and stands: the
+copy has no standing of its own in the kit, and 220 is the tolerance that this block's
+acceptance gives it. A marker whose ratio the report does not give fails.
 
 Usage: antenna_strict.py REPORT.lyrdb [DATABASE.odb]
 With a database (run under openroad -python), each marker is named by the instance that holds
-it. Prints one FAIL line per marker and a summary; exits 1 on any marker, on a report that is
-missing or holds no category list, or on a value it cannot read.
+it. Prints one FAIL or NOTE line per marker and a summary; exits 1 on any failing marker, on a
+report that is missing or holds no category list, or on a value it cannot read.
 """
 import re
 import sys
@@ -21,6 +24,8 @@ CUMULATIVE = {
 }
 POLYGON = re.compile(r"^polygon: \((.*)\)$")
 VALUE = re.compile(r"^\[#(\w+)\] float: (\S+)$")
+KIT_LIMIT = 200.0
+TOLERANCE = 220.0
 
 
 def give_up(message):
@@ -93,11 +98,19 @@ def main(argv):
     categories, markers = read_markers(argv[1])
     names = instance_names(argv[2], markers) if len(argv) == 3 else [""] * len(markers)
     print(f"strict antenna deck: {len(categories)} rules, {len(markers)} markers")
+    failed = 0
     for (category, x, y, ratio), name in sorted(zip(markers, names), key=lambda m: -(m[0][3] or 0)):
-        figure = f"ratio {ratio:.0f}" if ratio is not None else "ratio not given"
+        figure = f"ratio {ratio:.2f}" if ratio is not None else "ratio not given"
         where = f" in {name}" if name else ""
+        if ratio is not None and ratio <= TOLERANCE:
+            print(f"NOTE {category} {figure} at ({x:.2f}, {y:.2f}) um{where}: over the kit's {KIT_LIMIT:.0f},"
+                  f" within {TOLERANCE:.0f}, stands")
+            continue
         print(f"FAIL {category} {figure} at ({x:.2f}, {y:.2f}) um{where}")
-    if markers:
+        failed += 1
+    print(f"{failed} markers over {TOLERANCE:.0f} or without a ratio, {len(markers) - failed} from"
+          f" {KIT_LIMIT:.0f} to {TOLERANCE:.0f}")
+    if failed:
         print("strict antenna check failed")
         return 1
     print("strict antenna check passed")

@@ -254,13 +254,14 @@ proc spare_groups {} {
 }
 
 # distance from a group centre to the nearest cell of the function
-# Spares, ties, taps, fill, decaps, antenna diodes and macros are not counted.
+# Spares, the tree's room taps of spare groups, ties, taps, fill, decaps, antenna diodes and macros
+# are not counted.
 proc function_points {} {
   set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [plain_name $inst]]
+    if {[$master isBlock] || [string match spare_* [plain_name $inst]] || [string match *_room_tap_* [plain_name $inst]]
         || [regexp {fill|decap|tap|tie|antenna} [$master getName]]} {
       continue
     }
@@ -403,7 +404,7 @@ if {$mode eq "func"} {
   puts $output [format "trunk included: %d nets, %d of %d leaf nets and %d of %d nets one level above with room)" \
     [dict size $load_count] [llength $leaves_with_room] [dict size $leaf_nets] [llength $above_with_room] $above_total]
   puts $output "(nearest_cell_um: distance to the centre of the nearest cell of the function, which leaves out"
-  puts $output "spares, ties, taps, fill, decaps, antenna diodes and macros)"
+  puts $output "spares, the room taps of spare groups, ties, taps, fill, decaps, antenna diodes and macros)"
   puts $output [format "%-24s %-10s %8s %8s %10s %11s %16s" group region x_um y_um leaf_nets above_nets \
     nearest_cell_um]
   set function [function_points]
