@@ -84,6 +84,11 @@ proc show_timing {label} {
   return [list $setup $hold $electrical]
 }
 
+# With the diodes off their nets, electrical repair does not see their capacitance, so a net that
+# carries several, such as a byte mask into an SRAM with a diode beside every second pin, can
+# still break the slew limit once they are back (four SRAM mask pins at 0.647 ns against 0.595
+# ns in the build of commit ead86cf). The driver of each pin that breaks it with the diodes in
+# place is then sized up one step, which leaves the net's loads as they are.
 proc repair_design_without_diodes {} {
   global slew_margin cap_margin
   set diodes {}
@@ -99,6 +104,47 @@ proc repair_design_without_diodes {} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   foreach {iterm net} $diodes {
     $iterm connect $net
+  }
+  size_up_slew_drivers
+}
+
+proc size_up_slew_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -digits 3
+  set text [utl::redirectStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "slew miss at $name: not a cell pin, left to repair"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+    }
+  }
+  dict for {cell name} $drivers {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+      puts "slew miss at $name: driver $cell ($master) has no drive strength in its name"
+      continue
+    }
+    set bigger ""
+    foreach size {2 4 8 16} {
+      if {$size > $drive && [[ord::get_db] findMaster $stem$size] ne "NULL"} {
+        set bigger $stem$size
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      puts "slew miss at $name: driver $cell ($master) has no larger size"
+      continue
+    }
+    replace_cell $cell $bigger
+    puts "slew miss at $name: driver $cell $master -> $bigger"
   }
 }
 
