@@ -368,7 +368,12 @@ as committed with this table.
        weaknesses). On the head's build of commit 2ac7a5a the same seven
        fail; ``spare_north_1`` and ``spare_north_7``, which had no net one
        level above within 200 um on the build of 1e41044, have one with room
-       by the tree stage's leaf split
+       by the tree stage's leaf split. On the build of the flow of commit
+       1635311 the report passes for all 70 groups in every mode: the tree
+       stage hangs a tap with an open output on the nearest net one level
+       above the leaves for ``spare_easta_7``, ``spare_eastb_7``,
+       ``spare_north_12`` and ``spare_south_12``, and the other three of the
+       seven lie within 160 um of a tap
    * - A4
      - The expected tie count rested on the synthesized netlist's 2,913
        constant pins, while the scan-inserted database has about 5,000 tied

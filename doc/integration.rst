@@ -690,6 +690,16 @@ a new leaf level with the others. A spare gate's SCE is connected to
 ``scan_en``, the test enable of the functional gates, so that shift clocks
 the flip-flops behind it.
 
+Where no logic lies near a group, the tree carries a room tap instead: an
+``sg13g2_buf_8`` named ``<region>_<index>_room_tap_0`` whose input hangs on
+a net one level above the leaves and whose output is open, within 160 um of
+the group. Its output is a leaf of its own: a spare flip-flop's clock pin
+connects to it and arrives level with the other leaves, and a spare clock
+gate or buffer hangs on the tap's input net. On the head's build, groups
+``spare_easta_7``, ``spare_eastb_7``, ``spare_north_12`` and
+``spare_south_12`` have taps, and ``spare_eastb_6``, ``spare_north_11`` and
+``spare_south_11`` lie within 160 um of one.
+
 ``make clock-report`` counts the room for each group, in the functional
 mode report, under "Spare groups against core_clk nets with room". For each
 group it gives the leaf nets and the nets one level above the leaves that
@@ -715,6 +725,18 @@ flip-flop's output to the new SCD and the new Q to the second flip-flop's
 SCD, and connects SCE to ``scan_en``. That chain then grows by one
 flip-flop, and the chain lengths, the scan flush and the tester's patterns
 change with it.
+
+Antennas
+~~~~~~~~
+
+The SRAM inputs whose nets are long carry an ``sg13g2_antennanp`` named
+``sram_diode_<n>`` in the row beside the pin; the specification's antenna
+section gives the rule. A change that reroutes such a net keeps the diode on
+the pin's side of any buffer it adds, and a change that lengthens a net into
+an SRAM input that has none gives it one. Sign-off's antenna check counts a
+diode or driver whatever metal joins it, so after a change the strict check
+is run on the new GDS (``make antenna-strict``), which sees the gates inside
+the SRAMs and counts a diode only from the metal that joins it.
 
 Ties
 ~~~~

@@ -220,6 +220,7 @@ budget*) leaves these open:
   this netlist in five variants. Hanging those groups' spare flip-flops on
   the tree goes against the plan's tied clock pins, and adds sinks up to
   400 um beyond the nearest leaf to a tree with 0.17 ns of insertion left.
+  The head gives those groups clock taps at the tree stage (below).
 * The flow's ECO stage counts scan_en's paths to the select latches, which
   the timer measures against the edge that opens each latch: 0.000 ns with
   time borrowed on the build of 1c13cd5 and +0.35 ns on that of 43bcb65.
@@ -255,38 +256,52 @@ placement repair section gives both fixes.
 The head after release 1.3
 --------------------------
 
-The build of commit 2ac7a5a (run records *Full elastic store and the span of
-gated branches* and *Cell area and spare clock room of the full-store
-layout*) leaves these open, besides those of release 1.3 that it keeps:
+The build of the flow of commit 1635311 (run record *SRAM antenna diodes
+and spare clock taps*, and *Full elastic store and the span of gated
+branches* and *Cell area and spare clock room of the full-store layout*
+before it) leaves these open, besides those of release 1.3 that it keeps:
 
-* The cell area stands at 652,037 um2, 2,963 um2 (0.45%) under the goal of
-  655,000 um2, against 646,378 um2 in release 1.3. No breakdown against
-  release 1.3 was made, and no further recovery was tried.
-* The core clock skew is 0.628 ns against the limit of 0.7 ns (0.601 ns in
-  the build of 1e41044). The earliest sinks are SRAM clock pins, 0.157 to
-  0.163 ns ahead of their capture flip-flops, so the skew follows the margin
-  that the tree leaves for those pins.
-* The scan_en path to the core select latch borrows 0.233 ns from the
-  latch's opening edge in the flow's shift report, and sign-off's slack
-  check reads 0 ns there (slow corner); the build of 1e41044 had +0.235 ns
-  in the flow's report and +0.143 ns in sign-off's, without borrowing. The
-  last stages of that path, from the scan_en logic to the latch, came out
-  longer in this run's repair (an inverter driving 0.198 pF and a wire
-  buffer driving 0.171 pF). The latch stays open for the 20 ns of scan_clk's
-  low phase, so the borrowed time moves the select within that phase; no
-  ECO on the path was tried.
+* The cell area stands at 654,421 um2 (flow size report), 579 um2 (0.09%)
+  under the goal of 655,000 um2. The SRAM and router diodes take 2,956 um2
+  of it. A later change that adds diodes or repair buffers has almost no
+  room left under the goal.
+* The diodes at the SRAM inputs are placed by an estimate, not by the
+  route: 216 functional SRAM inputs have none, on nets of up to 74 um
+  half-perimeter, and the gates that the SRAM outputs drive have none. A
+  diode at every SRAM input and at every gate that an SRAM drives would
+  have taken about 5,100 um2, over the cell area goal. On this route the
+  strict antenna check finds no marker at an SRAM, but a new route can
+  move a fault onto one of those nets; the check runs in every
+  ``make signoff``.
+* The strict antenna check lets a marker from 200 to 220 stand as a note.
+  One gate stands there: an input of ``_25365_`` (``sg13g2_a221oi_1``) at a
+  cumulative ratio of 200.18 on Metal4, over the kit's limit of 200. It was
+  not given a diode.
+* The strict copy of the antenna deck is the only check that counts a
+  diode or driver by the metal that joins it. Sign-off's antenna check and
+  the router's repair do not, so the router's repair cannot see such a
+  fault on a net of the function; only the check after the GDS shows it.
+* Four spare groups (``spare_easta_7``, ``spare_eastb_7``,
+  ``spare_north_12``, ``spare_south_12``) have their clock room only
+  through a tap whose output is open; ``spare_eastb_6``, ``spare_north_11``
+  and ``spare_south_11`` use a neighbour's tap. The tap of
+  ``spare_north_12`` hangs about 510 um of wire on a net one level above the
+  leaves, whose leaves arrive later for it. The taps were judged on this
+  one placement.
+* The core clock skew is 0.622 ns against the limit of 0.7 ns. The
+  earliest sinks are SRAM clock pins, 0.132 to 0.203 ns ahead of their
+  capture flip-flops, so the skew follows the margin that the tree leaves
+  for those pins.
 * The room step's leaf split for ``spare_north_1`` and ``spare_north_7``
   moves half the flip-flops of one leaf each onto a new buffer at their
-  centre; it was judged on this one placement.
+  centre; it was judged on one placement.
 * The clock tree's clones by span were judged on one placement. A span of
   300 um was not compared with another.
-* Continuous integration passed in 1,166 s on commit a7ec12c, within the
-  20-minute aim by 34 s; the eleventh bench run lengthens the mutant runs.
-  The clock tree stage is not among its checks, and no rehearsal was run for
-  commit 2ac7a5a.
-* The slowest gate-level run took 1,199 s of processor time
-  (``test=pointer_events``, final netlist, in the release-mode run of the
-  build of 2ac7a5a), against 1,001 s in release 1.3's release run, under the
-  1,800 s that the patience gives.
+* Continuous integration passed in 1,140 s on commit 13b4f92, 60 s within
+  the 20-minute aim, in a clone beside the flow at low priority. The clock
+  tree and global route stages are not among its checks.
+* The build was made in the working checkout in three ``make`` runs, and
+  its sign-off run in release mode ran there too, so it is not a release
+  run from a fresh clone.
 * Survivor 20 of the head's draw is release 1.3's survivor 19, the epoch
   match of the state write-back, argued above.

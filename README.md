@@ -158,6 +158,7 @@ Every stage runs at eight threads, which the Makefile pins.
 | `make handoff` | the hand-off views in `build/handoff-flow/`, with the abstract check and the timing model comparison |
 | `make clock-report` | insertion, skew, SRAM clock pins and the clock room near each spare group |
 | `make buffer-breakdown` | ties, repair buffers by class, spare cells and cell area |
+| `make antenna-strict` | a stricter copy of the kit's antenna deck on the final GDS, which counts a diode or driver only from the metal that joins it and sees the gates inside the SRAMs (about 8 min) |
 | `tests/run_bench.sh [run ...]` | the top-level testbench alone, under Verilator |
 
 A release is one plain invocation with the lock in place. Clone the release
