@@ -329,9 +329,10 @@ as committed with this table.
        buffers of the clock tree are sized to their loads.
      - the sign-off goal on ``cell_area_um2``: 646,378 um2 in the release
        run of release 1.3 (650,314 um2 on the first build, commit 4e567cd),
-       and 652,037 um2 on the head's build of commit 2ac7a5a, after 659,525
+       652,037 um2 on the head's build of commit 2ac7a5a, after 659,525
        um2 on that of 1e41044, whose clock tree delayed early leaves one by
-       one;
+       one, and 654,421 um2 on the build of the flow of commit 1635311,
+       with 2,956 um2 of antenna diodes;
        the spare section of the buffer breakdown (groups by region, cells by
        function, area) on each final layout
    * - A2

@@ -336,6 +336,15 @@ dash means the run did not reach that step.
      - 0 (global route)
      - 0
      - 652,037 um2 of cells, die 3,773,480 um2
+   * - `SRAM antenna diodes and spare clock taps, build of the flow of 1635311 <sram_antennas.rst>`_
+     - GDS from synthesis; whole sign-off with ``--record``: SIGNOFF PASS, 30 checks, record renewed; ``make signoff`` exited 0 (own clock report and strict antenna check passed)
+     - +0.436 ns (flow report; +0.294 ns in shift, sign-off)
+     - +1.995 ns (flow report)
+     - 0
+     - +0.029 ns (capture)
+     - 0 (global route)
+     - 0
+     - 654,421 um2 of cells, die 3,773,480 um2
 
 The placement run differs from the one before it only in the RTL, where the
 receivers, interpreters and generator had been updated. The picture of its

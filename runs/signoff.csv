@@ -1,19 +1,19 @@
 name,figure,value
 khamsin_vtx,bench_add_bytes_per_kcycle,648
 khamsin_vtx,bench_workload_end_ns,4.83749e+06
-khamsin_vtx,cell_area_um2,652037
+khamsin_vtx,cell_area_um2,654421
 khamsin_vtx,core_area_um2,3.68808e+06
 khamsin_vtx,die_area_um2,3.77348e+06
-khamsin_vtx,excepted_endpoints,12788
+khamsin_vtx,excepted_endpoints,12778
 khamsin_vtx,exceptions,28
-khamsin_vtx,hold_slack_ns,0.030078
+khamsin_vtx,hold_slack_ns,0.02926
 khamsin_vtx,max_delays_ns,56.333
 khamsin_vtx,period_ns,8.333
-khamsin_vtx,power_mw,61.2962
-khamsin_vtx,setup_slack_ns,0
+khamsin_vtx,power_mw,61.4231
+khamsin_vtx,setup_slack_ns,0.294332
 khamsin_vtx,synth_cells,24289
-khamsin_vtx,timed_endpoints,51471
-khamsin_vtx,wire_length_um,2.74307e+06
+khamsin_vtx,timed_endpoints,51466
+khamsin_vtx,wire_length_um,2.74332e+06
 khamsin_vtx_realign,bench_add_bytes_per_kcycle,648
 khamsin_vtx_realign,bench_workload_end_ns,4.83749e+06
 khamsin_vtx_realign,cell_area_um2,681752

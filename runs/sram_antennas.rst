@@ -176,4 +176,39 @@ flip-flops.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make signoff SIGNOFF_ARGS=--record`` on this build, in the working
+checkout with an empty home folder, the lock beside it and eight jobs, took
+86 min and exited 0 (``build/flow/logs/signoff.log``)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  antenna      1 of 1 items passed, 39 s
+  PASS  electrical   28 of 28 items passed, 137 s
+  PASS  slack        57 of 57 items passed, 140 s
+  PASS  clocks       27 of 27 items passed, 357 s
+  PASS  lvs          11 of 11 items passed, 451 s
+  PASS  drc          3 of 3 items passed, 2243 s
+  PASS  power        6 of 6 items passed, 2979 s
+  PASS  ir           2 of 2 items passed, 3139 s
+  PASS  gatesim      22 of 22 items passed, 4514 s
+  PASS  mutants      2 of 2 items passed, 4892 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=6.5442e+05 wire_length_um=2.7433e+06 power_mw=61.423 period_ns=8.333 setup_slack_ns=0.29433 hold_slack_ns=0.02926 ...
+  SIGNOFF PASS khamsin_vtx: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+(The lines of the other checks, all PASS, are left out.)
+The worst setup slack over the modes is +0.294 ns, in shift; hold +0.029
+ns. IR drop 0.17% (2.03 mV on VSS); coverage 98.30% of lines and 98.14% of
+branches; mutants 28 of 30 and 17 of 20, survivors 2, 20, 100, 101 and 103,
+as before. The bench runs took 147 s against the aim of 40 s. Beside the
+command, the own checks (clock report in every mode, clock paths, the
+routed floorplan, fast clocking, buffer breakdown, gate enables, worst
+enable slack +1.918 ns, strict antenna check), every bad case, the netlist
+simulations, the controller timing with delays, the hand-off views (largest
+output difference 1.5 ps) and the ten unit benches passed.
+
+The run was made with ``--record``, which renews ``runs/signoff.csv`` and
+compares nothing, because the worst setup slack moved from 0 ns (the scan_en
+path to the core select latch, with time borrowed, on the build of 2ac7a5a)
+to +0.294 ns, more than the record's tolerance of 0.167 ns. No release-mode
+run was made on this build, and none from a fresh clone.
