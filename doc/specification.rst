@@ -1762,7 +1762,10 @@ estimate is the pin's own ratio plus the metal of twice the net's
 half-perimeter in wire 0.2 um wide over the pin's gate area. The design is
 then routed again in full. The ECO stage places the same diodes after each
 of its changes, since a buffer that repair puts ahead of a pin leaves the
-diode behind it. Tied inputs have their tie within one cluster of the pin
+diode behind it. Its electrical repair takes the diodes off their nets, so
+that fanout is counted as sign-off counts it, and so does not see their
+capacitance; after each repair, the driver of a pin that breaks the slew
+limit with the diodes back is sized up one step. Tied inputs have their tie within one cluster of the pin
 and get none, and neither do the gates that the SRAM outputs drive. After
 that the router's checker repairs what it finds, with a margin of 20% on the
 ratio at global routing.
