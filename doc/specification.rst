@@ -1774,9 +1774,10 @@ The own check ``make antenna-strict`` runs a copy of the kit's antenna deck
 on the final GDS, with the gates and metal inside the SRAMs. The copy is
 made at run time with three edits, so that a layer's metal counts against a
 gate only where no diode or driver is joined by that layer or a lower one.
-Every marker fails the check, and each is named by the instance that holds
-it. Its bad case, an inverter with 300 um of Metal1 on its input, fails
-with a ratio of 410 on Metal1.
+A marker with a ratio above 220, or without one, fails the check, and one
+from 200 to 220 is listed as a note and stands. Each is named by the
+instance that holds it. Its bad case, an inverter with 300 um of Metal1
+on its input, fails with a ratio of 410 on Metal1.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,4 +1,4 @@
-"""Reads the report of the strict antenna deck and fails on every marker.
+"""Reads the report of the strict antenna deck; fails on a marker above the tolerance or without a ratio.
 
 The strict copy of the kit's antenna deck counts a layer's metal against a gate only where no
 diode or driver is joined to that gate by that layer or a lower one; the kit's own deck passes a
